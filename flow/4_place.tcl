@@ -202,28 +202,46 @@ foreach key [lsort $windows] {
     add_island spare_x${column}_y${row} [centre $window_x($key)] [centre $window_y($key)]
 }
 
-# Add XOR islands next to the seed multiplexers and the near-full compare
-foreach pattern [concat $seed_anchors [list $near_full_anchor]] {
-    set xs {}
-    set ys {}
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            lassign [$inst getLocation] x y
-            lappend xs $x
-            lappend ys $y
+# Add the XOR islands, each at the centre of its anchor cells
+proc anchor_cells {cell_pattern net_pattern} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {![regexp $cell_pattern [$inst getName]]} {
+            continue
+        }
+        set on_net [expr {$net_pattern eq ""}]
+        foreach iterm [$inst getITerms] {
+            if {!$on_net && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                    && [regexp $net_pattern [[$iterm getNet] getName]]} {
+                set on_net 1
+            }
+        }
+        if {$on_net} {
+            lappend cells $inst
         }
     }
-    if {[llength $xs] == 0} {
-        error "place: no register matches $pattern for its XOR island"
+    return $cells
+}
+foreach {island cell_pattern net_pattern count} $xor_islands {
+    set xs {}
+    set ys {}
+    foreach inst [anchor_cells $cell_pattern $net_pattern] {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
     }
-    set name spare_[regsub -all {[^A-Za-z0-9]+} [string trim $pattern *] _]
+    if {[llength $xs] == 0} {
+        error "place: no cell matches {$cell_pattern} {$net_pattern} for the XOR island $island"
+    }
+    set name spare_$island
     set tie_net [add_tie $name [centre $xs] [centre $ys]]
-    for {set index 0} {$index < $spare_xor_count} {incr index} {
+    for {set index 0} {$index < $count} {incr index} {
         set inst [add_spare ${name}_xor_$index $spare_xor [centre $xs] [centre $ys] $tie_net]
         lappend spare_insts $inst
         lappend dont_touch_cells [$inst getName]
     }
-    puts "place: XOR island of $spare_xor_count next to [llength $xs] registers of $pattern"
+    puts [format "place: XOR island %s of %d at (%.1f, %.1f) um, the centre of %d cells" $island $count \
+        [expr {[centre $xs] / $dbu}] [expr {[centre $ys] / $dbu}] [llength $xs]]
 }
 global_connect
 set_dont_touch [get_cells $dont_touch_cells]

@@ -1,18 +1,43 @@
-# Routed repair
+# Routed repair, in two passes
+#
+# The first pass (stage 8_eco) repairs the detailed routes of stage 8_drt
+# on their extracted parasitics. Its changed nets are timed on Steiner
+# estimates and routed again, and some come out longer than estimated: on
+# rel5 the first pass left 42 slew pins and one capacitance pin over their
+# limits and one setup endpoint at -0.023 ns at ss, all on nets that it
+# had changed or rerouted (run signoff_rel5). The second pass (stage
+# 8_eco2) repairs the first pass's routes again on their extraction, which
+# the first pass writes at its end. flow/8_eco2.tcl sets the second pass's
+# settings below before it sources this script.
 source [file join [file dirname [info script]] backend_common.tcl]
 source $flow_dir/routed_repair.tcl
 source $flow_dir/antenna_lift.tcl
-open_stage 8_drt 1
-
-# Time on the parasitics that the detailed route stage extracted.
-# Extraction in this session would leave wires that the router can't
-# read again (DRT-1010). The diodes are renamed only once the parasitics,
-# which name their pins, are read.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/8_drt_$corner.spef
+source $flow_dir/drt_retry.tcl
+set eco_defaults {
+    eco_pass 1
+    from_stage 8_drt
+    eco_stage 8_eco
+    diode_prefix eco_diode
+    buffer_suffix input_buffer
+    setup_margin 0.05
+    design_margin 20
 }
-set renamed_diodes [rename_diodes eco_diode]
-report_paths 8_eco_before
+dict for {name value} $eco_defaults {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
+open_stage $from_stage 1
+
+# Time on the parasitics that the stage before extracted. Extraction in
+# this session would leave wires that the router can't read again
+# (DRT-1010). The diodes are renamed only once the parasitics, which name
+# their pins, are read.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/${from_stage}_$corner.spef
+}
+set renamed_diodes [rename_diodes $diode_prefix]
+report_paths ${eco_stage}_before
 set figures [dict create]
 dict for {name value} [dict merge [corner_slack] [electrical_figures]] {
     dict set figures extracted_before_$name $value
@@ -41,10 +66,11 @@ dict set figures replaced_cells $replaced_cells
 # the rerouting after them raised pins left alone at 0.39 to 0.45 ns to
 # 0.51 to 0.58 ns (trial tr2, with a 10% margin), hence the 30%. The
 # buffer stands outside the macro's edge at the pin and is legalized with
-# the other changed cells.
+# the other changed cells. A pin that such a buffer drives already is left
+# to repair_design.
 set macro_pin_limit 0.5
 set macro_pin_target [expr {0.7 * $macro_pin_limit}]
-proc buffer_macro_inputs {target} {
+proc buffer_macro_inputs {target suffix} {
     set added 0
     foreach inst [$::block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -54,6 +80,10 @@ proc buffer_macro_inputs {target} {
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [driver_of [$iterm getNet]]
+            if {$driver ne "" && [string match *_input_buffer* [[$driver getInst] getName]]} {
                 continue
             }
             set pin [get_pins [$inst getName]/[$mterm getName]]
@@ -73,7 +103,7 @@ proc buffer_macro_inputs {target} {
                 right {set x [expr {[$box xMax] + $gap}]}
             }
             set label [regsub -all {[^A-Za-z0-9]+} [$inst getName]_[$mterm getName] _]
-            set buffer [add_cell ${label}_input_buffer sky130_fd_sc_hd__buf_4 $x $y]
+            set buffer [add_cell ${label}_$suffix sky130_fd_sc_hd__buf_4 $x $y]
             set net [$iterm getNet]
             set feed [odb::dbNet_create $::block ${label}_input]
             [$buffer findITerm A] connect $net
@@ -86,14 +116,14 @@ proc buffer_macro_inputs {target} {
     }
     return $added
 }
-dict set figures macro_input_buffers [buffer_macro_inputs $macro_pin_target]
+dict set figures macro_input_buffers [buffer_macro_inputs $macro_pin_target $buffer_suffix]
 
 # Repair slew, capacitance and fanout at both corners, with a margin for
 # the difference between the flow's extraction and estimates and
 # sign-off's extraction. At 10% two drivers stayed over their capacitance
 # limit and output buffers behind diode-laden nets over the slew limit at
 # sign-off (run signoff_rel2b), by up to 8%.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 
 mark "repair_design"
 
@@ -110,7 +140,6 @@ if {[design_is_routed]} {
 # The hold margin covers the typical corner, which the flow doesn't time:
 # there sign-off found a path 5 ps worse than at the fast corner (run
 # signoff_rel2b), and rerouting took up to 50 ps off the estimate here.
-set setup_margin 0.05
 set hold_margin 0.1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50 {*}$timing_moves
 set plain_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__clkbuf_*}]
@@ -120,7 +149,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$timing_moves
 unset_dont_use $plain_buffers
 set_dont_use $dont_use_cells
-report_paths 8_eco_repair
+report_paths ${eco_stage}_repair
 dict for {name value} [dict merge [corner_slack] [electrical_figures]] {
     dict set figures estimated_after_$name $value
 }
@@ -203,7 +232,7 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$ti
 unset_dont_use $plain_buffers
 set_dont_use $dont_use_cells
 dict set figures second_legalization_max_move_um [legalize_changed $places]
-report_paths 8_eco_legal
+report_paths ${eco_stage}_legal
 dict for {name value} [dict merge [corner_slack] [electrical_figures]] {
     dict set figures estimated_legal_$name $value
 }
@@ -222,11 +251,11 @@ dict set figures unrouted_nets $unrouted
 mark "global route"
 
 # Route, then repair antennas until none is left
-set violation_report $reports/8_eco_violations.rpt
+set violation_report $reports/${eco_stage}_violations.rpt
 set route_args [list -output_drc $violation_report -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 set max_antenna_rounds 4
-set antenna_counts [route_antenna_rounds 8_eco $route_args $max_antenna_rounds]
+set antenna_counts [route_antenna_rounds $eco_stage $route_args $max_antenna_rounds]
 
 # A net that the diode rounds leave over the ratio is routed again with
 # its runs on the broken layer moved two layers up. On rel5 the diodes
@@ -234,7 +263,7 @@ set antenna_counts [route_antenna_rounds 8_eco $route_args $max_antenna_rounds]
 # and the run into place6451/A stayed at 476 of 400 after four rounds.
 set max_lift_rounds 2
 set lift_round 0
-set antenna_report $reports/8_eco_antennas.rpt
+set antenna_report $reports/${eco_stage}_antennas.rpt
 while {[lindex $antenna_counts end] > 0 && $lift_round < $max_lift_rounds} {
     incr lift_round
     dict for {name layers} [antenna_layers $antenna_report] {
@@ -250,7 +279,7 @@ while {[lindex $antenna_counts end] > 0 && $lift_round < $max_lift_rounds} {
     }
     detailed_route {*}$route_args
     lappend antenna_counts [check_antennas -report_file $antenna_report]
-    puts "8_eco: lift round $lift_round leaves [lindex $antenna_counts end] antenna nets,\
+    puts "$eco_stage: lift round $lift_round leaves [lindex $antenna_counts end] antenna nets,\
         [drt::detailed_route_num_drvs] router violations"
 }
 dict set figures antenna_lift_rounds $lift_round
@@ -261,20 +290,27 @@ mark "detailed route"
 
 # Report
 dict set figures router_violations $violations
+dict set figures access_retries [llength $drt_retried_pins]
 dict set figures renamed_diodes $renamed_diodes
 dict set figures routed $routed
 dict set figures antenna_rounds [expr {[llength $antenna_counts] - 1}]
 dict set figures antenna_nets [lindex $antenna_counts end]
 dict set figures antenna_nets_by_round [join $antenna_counts /]
-write_figures 8_eco $figures
+write_figures $eco_stage $figures
 
 # Stop unless routing is complete and clean
 if {!$routed || $violations > 0} {
-    write_db $build/8_eco_failed.odb
-    error "eco: $violations router violations, routed $routed; see $violation_report and 8_eco_failed.odb"
+    write_db $build/${eco_stage}_failed.odb
+    error "eco: $violations router violations, routed $routed; see $violation_report and ${eco_stage}_failed.odb"
 }
 if {[lindex $antenna_counts end] > 0} {
     puts "eco: WARNING [lindex $antenna_counts end] antenna nets remain after $max_antenna_rounds rounds"
 }
 
-write_stage 8_eco
+write_stage $eco_stage
+
+# Extract each corner for the second pass. The database is written first:
+# extraction leaves wires that the router can't read again (DRT-1010).
+if {$eco_pass == 1} {
+    extract_corners $eco_stage
+}

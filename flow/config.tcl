@@ -102,12 +102,26 @@ set spare_cells {
 }
 set spare_flop sky130_fd_sc_hd__dfxtp_1
 set spare_xor sky130_fd_sc_hd__xor2_1
-set spare_xor_count 12
 set spare_area_min_fraction 0.02
 
-# Registers next to the three seed multiplexers and the near-full compare
-set seed_anchors {*u_fold_a?clear_tile* *u_fold_b?clear_tile* *u_checker?check_tile*}
-set near_full_anchor *u_list_writer?near_full*
+# XOR islands for metal-only changes of the seed and the near-full
+# compare. Each stands at the centre of the cells that such a gate feeds,
+# so that the gate's weak output drives a short net and the long wire, if
+# any, stays on an input that an existing driver holds. An anchor is a
+# regular expression on cell names and, where not empty, one on the name
+# of a net that one of the cell's inputs must be on, with the island's
+# count of XOR2. The folds' sweep selects are the fold cells on the low
+# bits of clear_seed; the check signature's start value is selected
+# beside its low registers. On rel5 the islands stood at the tile
+# counters, 100 to 150 um from the sweep selects and 1.85 mm from the
+# check signature's, and the ECO gates' outputs and the tile index nets
+# broke the slew limit in A1 by up to 1.0 ns (run signoff_a1_rel5).
+set xor_islands {
+    u_fold_a_sweep {^u_fold_a/} {^clear_seed\\\[[0-8]\\\]$} 12
+    u_fold_b_sweep {^u_fold_b/} {^clear_seed\\\[[0-8]\\\]$} 12
+    u_checker_seed {^u_checker\.check_sig\\\[[0-8]\\\]_reg$} {} 20
+    u_list_writer_near_full {^u_list_writer\.near_full_reg$} {} 12
+}
 
 set core_clock_net clk
 set routing_layers met1-met5

@@ -21,7 +21,7 @@ scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 drt: $(BUILD)/8_drt.odb
-eco: $(BUILD)/8_eco.odb
+eco: $(BUILD)/8_eco2.odb
 finish: $(FINAL).gds
 flow: finish
 
@@ -35,14 +35,18 @@ $(BUILD)/stamps/7_grt: flow/7_grt.tcl $(BACKEND_COMMON) flow/routed_repair.tcl f
 	$(call stamp)
 $(BUILD)/stamps/8_drt: flow/8_drt.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/7_grt.odb FORCE
 	$(call stamp)
-$(BUILD)/stamps/8_eco: flow/8_eco.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl $(BUILD)/8_drt.odb FORCE
+$(BUILD)/stamps/8_eco: flow/8_eco.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl flow/drt_retry.tcl $(BUILD)/8_drt.odb FORCE
 	$(call stamp)
-$(BUILD)/stamps/9_finish: flow/9_finish.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/8_eco.odb FORCE
+$(BUILD)/stamps/8_eco2: flow/8_eco2.tcl flow/8_eco.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl flow/drt_retry.tcl \
+    $(BUILD)/8_eco.odb $(BUILD)/8_eco_slow.spef $(BUILD)/8_eco_fast.spef FORCE
+	$(call stamp)
+$(BUILD)/stamps/9_finish: flow/9_finish.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/8_eco2.odb FORCE
 	$(call stamp)
 $(BUILD)/stamps/9_stream: flow/backend_stream.py $(FINAL).def $(STREAM_LEFS) $(STREAM_GDS) FORCE
 	$(call stamp)
 
 $(REPORTS)/scan_chains.txt: $(BUILD)/5_scan.odb ;
+$(BUILD)/8_eco_slow.spef $(BUILD)/8_eco_fast.spef: $(BUILD)/8_eco.odb ;
 
 # Final database, DEF, netlist and parasitics
 $(FINAL).odb: $(BUILD)/stamps/9_finish
