@@ -237,8 +237,27 @@ proc expect_reach {inst registers} {
     }
 }
 
-# The net of a tree that comes nearest to a point
+# The net of a tree that comes nearest to a point. Nets whose driver has
+# drive strength 1 are passed over while the tree has others: the wire to
+# a spare grows such a net past its limits (on rel5's A1, place7292, a
+# buf_1 on check_tile[3], carried 136 fF against 80 with a 2.5 ns slew).
+proc drive_strength {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {_(\d+)$} [master_of [$driver getInst]] -> strength]} {
+        return 0
+    }
+    return $strength
+}
 proc nearest_net {nets point} {
+    set strong {}
+    foreach net $nets {
+        if {[drive_strength $net] > 1} {
+            lappend strong $net
+        }
+    }
+    if {[llength $strong] > 0} {
+        set nets $strong
+    }
     set best ""
     set best_distance ""
     foreach net $nets {
@@ -475,7 +494,7 @@ for {set bit 0} {$bit < $seed_bits} {incr bit} {
     set point [centre $points]
     set fold ""
     foreach candidate {u_fold_a u_fold_b} {
-        set gap [distance [island_centre spare_${candidate}_clear_tile_xor_*] $point]
+        set gap [distance [island_centre spare_${candidate}_sweep_xor_*] $point]
         if {$fold eq "" || $gap < $fold_gap} {
             set fold $candidate
             set fold_gap $gap
@@ -484,7 +503,7 @@ for {set bit 0} {$bit < $seed_bits} {incr bit} {
     set tile_reg [find_inst "$fold/clear_tile\\\[$bit\\\]_reg"]
     set tile_tree [buffer_tree [[$tile_reg findITerm Q] getNet]]
     set xor [take_spare sky130_fd_sc_hd__xor2_1 \
-        [list [pin_points $common $moved] [pin_points $tile_tree] $points] spare_${fold}_clear_tile_xor_*]
+        [list [pin_points $common $moved] [pin_points $tile_tree] $points] spare_${fold}_sweep_xor_*]
     set tile_net [nearest_net $tile_tree [location $xor]]
     set mixed [wire_spare $xor 2 [list A $common B $tile_net] a1_sweep_tile_seed_$bit]
     foreach load $moved {
@@ -514,7 +533,7 @@ for {set bit 0} {$bit < $seed_bits} {incr bit} {
         expect_reach [$pin getInst] [list [$sig_reg getName]]
         set tile_tree [buffer_tree [[$tile_reg findITerm Q] getNet]]
         set xor [take_spare sky130_fd_sc_hd__xor2_1 [list [pin_points [$pin getNet] [list $pin]] \
-            [pin_points $tile_tree] [list [location [$pin getInst]]]] spare_u_checker_check_tile_xor_*]
+            [pin_points $tile_tree] [list [location [$pin getInst]]]] spare_u_checker_seed_xor_*]
         set tile_net [nearest_net $tile_tree [location $xor]]
         set mixed [wire_spare $xor 2 [list A [$pin getNet] B $tile_net] a1_check_tile_seed${bank}_$bit]
         move_pin $pin $mixed

@@ -202,25 +202,44 @@ foreach key [lsort $windows] {
     add_island spare_x${column}_y${row} [centre $window_x($key)] [centre $window_y($key)]
 }
 
-# Add the XOR islands, each at the centre of its anchor cells
-proc anchor_cells {cell_pattern net_pattern} {
+# Add the XOR islands, each at the centre of its anchor cells. A net's
+# cells are those behind the buffers on it too: at this point global
+# placement's repair has buffered clear_seed on its way to fold A.
+proc leaf_cells {net} {
     set cells {}
-    foreach inst [$::block getInsts] {
-        if {![regexp $cell_pattern [$inst getName]]} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        set on_net [expr {$net_pattern eq ""}]
-        foreach iterm [$inst getITerms] {
-            if {!$on_net && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
-                    && [regexp $net_pattern [[$iterm getNet] getName]]} {
-                set on_net 1
-            }
-        }
-        if {$on_net} {
+        set inst [$iterm getInst]
+        if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+            lappend cells {*}[leaf_cells [[$inst findITerm X] getNet]]
+        } else {
             lappend cells $inst
         }
     }
     return $cells
+}
+proc anchor_cells {cell_pattern net_pattern} {
+    set cells {}
+    if {$net_pattern eq ""} {
+        foreach inst [$::block getInsts] {
+            if {[regexp $cell_pattern [$inst getName]]} {
+                lappend cells $inst
+            }
+        }
+        return $cells
+    }
+    foreach net [$::block getNets] {
+        if {[regexp $net_pattern [$net getName]]} {
+            foreach inst [leaf_cells $net] {
+                if {[regexp $cell_pattern [$inst getName]]} {
+                    lappend cells $inst
+                }
+            }
+        }
+    }
+    return [lsort -unique $cells]
 }
 foreach {island cell_pattern net_pattern count} $xor_islands {
     set xs {}

@@ -11,8 +11,6 @@
 # settings below before it sources this script.
 source [file join [file dirname [info script]] backend_common.tcl]
 source $flow_dir/routed_repair.tcl
-source $flow_dir/antenna_lift.tcl
-source $flow_dir/drt_retry.tcl
 set eco_defaults {
     eco_pass 1
     from_stage 8_drt
@@ -250,67 +248,33 @@ dict set figures unrouted_nets $unrouted
 
 mark "global route"
 
-# Route, then repair antennas until none is left
-set violation_report $reports/${eco_stage}_violations.rpt
-set route_args [list -output_drc $violation_report -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
-set max_antenna_rounds 4
-set antenna_counts [route_antenna_rounds $eco_stage $route_args $max_antenna_rounds]
-
-# A net that the diode rounds leave over the ratio is routed again with
-# its runs on the broken layer moved two layers up. On rel5 the diodes
-# that each round added to net6452 joined its met1 run only above met1,
-# and the run into place6451/A stayed at 476 of 400 after four rounds.
-set max_lift_rounds 2
-set lift_round 0
-set antenna_report $reports/${eco_stage}_antennas.rpt
-while {[lindex $antenna_counts end] > 0 && $lift_round < $max_lift_rounds} {
-    incr lift_round
-    dict for {name layers} [antenna_layers $antenna_report] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: antenna report names no net $name"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        lift_antenna_runs $net $layers
-    }
-    detailed_route {*}$route_args
-    lappend antenna_counts [check_antennas -report_file $antenna_report]
-    puts "$eco_stage: lift round $lift_round leaves [lindex $antenna_counts end] antenna nets,\
-        [drt::detailed_route_num_drvs] router violations"
-}
-dict set figures antenna_lift_rounds $lift_round
-set violations [drt::detailed_route_num_drvs]
-set routed [design_is_routed]
-
-mark "detailed route"
-
-# Report
-dict set figures router_violations $violations
-dict set figures access_retries [llength $drt_retried_pins]
+# Route in detail in a session of its own, flow/8_route.tcl, which repairs
+# antennas too and writes the stage. A session that stops on a pin without
+# access point (DRT-1231) moves that pin's cell, writes the database and
+# exits with code 3 (flow/drt_access.tcl), and a new session goes on from
+# there.
 dict set figures renamed_diodes $renamed_diodes
-dict set figures routed $routed
-dict set figures antenna_rounds [expr {[llength $antenna_counts] - 1}]
-dict set figures antenna_nets [lindex $antenna_counts end]
-dict set figures antenna_nets_by_round [join $antenna_counts /]
-write_figures $eco_stage $figures
-
-# Stop unless routing is complete and clean
-if {!$routed || $violations > 0} {
-    write_db $build/${eco_stage}_failed.odb
-    error "eco: $violations router violations, routed $routed; see $violation_report and ${eco_stage}_failed.odb"
-}
-if {[lindex $antenna_counts end] > 0} {
-    puts "eco: WARNING [lindex $antenna_counts end] antenna nets remain after $max_antenna_rounds rounds"
-}
-
-write_stage $eco_stage
-
-# Extract each corner for the second pass. The database is written first:
-# extraction leaves wires that the router can't read again (DRT-1010).
-if {$eco_pass == 1} {
-    extract_corners $eco_stage
+write_figures ${eco_stage}_repair $figures
+write_stage ${eco_stage}_route
+set ::env(ECO_STAGE) $eco_stage
+set ::env(ECO_PASS) $eco_pass
+set ::env(ECO_DIODE_PREFIX) $diode_prefix
+set max_route_sessions 4
+for {set session 1} {1} {incr session} {
+    set ::env(ROUTE_SESSION) $session
+    set status 0
+    if {[catch {exec openroad -no_init -no_splash -exit $flow_dir/8_route.tcl >@ stdout 2>@ stderr} message options]} {
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS"} {
+            error "eco: route session $session failed: $message"
+        }
+        set status [lindex $code 2]
+    }
+    if {$status == 0} {
+        break
+    }
+    if {$status != 3 || $session == $max_route_sessions} {
+        error "eco: route session $session ended with exit code $status"
+    }
+    puts "eco: route session $session moved a cell, session [expr {$session + 1}] goes on"
 }
