@@ -5,8 +5,19 @@ source $flow_dir/antenna_lift.tcl
 
 # Open A0's final database, with each cell's own access points from
 # eco/a1_pin_access.py, and the flow's constraints
+# A session that resumes the route after a stop (A1_RESUME set to 1, see
+# route_eco below) opens the database and state that the stopped session
+# wrote, and skips the edits.
 set start_odb $::env(A1_START_ODB)
-read_db $::env(A1_ACCESS_ODB)
+set resume_db $::env(FLOW_BUILD)/a1_resume.odb
+set resume_state $::env(FLOW_BUILD)/a1_resume_state.tcl
+set resume [expr {[info exists ::env(A1_RESUME)] && $::env(A1_RESUME)}]
+if {$resume} {
+    read_db $resume_db
+} else {
+    file delete -force $resume_db $resume_state
+    read_db $::env(A1_ACCESS_ODB)
+}
 source $flow_dir/rc.tcl
 set clock_tree_built 1
 read_flow_constraints
@@ -25,8 +36,12 @@ proc placement_record {} {
     }
     return $record
 }
-set a0_placement [placement_record]
-puts "eco: [dict size $a0_placement] instances recorded"
+if {!$resume} {
+    set a0_placement [placement_record]
+}
+if {!$resume} {
+    puts "eco: [dict size $a0_placement] instances recorded"
+}
 
 # Stop on any instance that was added, removed, moved, turned or resized
 proc check_placement_frozen {} {
@@ -101,7 +116,9 @@ proc li1_vias {} {
     }
     return $vias
 }
-set a0_vias [li1_vias]
+if {!$resume} {
+    set a0_vias [li1_vias]
+}
 puts "eco: [dict size $a0_vias] vias on li1 in A0"
 
 # Netlist queries
@@ -393,6 +410,9 @@ proc wire_spare {inst change inputs output_name} {
     return $output
 }
 
+# Edit and route globally, unless this session resumes the route
+if {!$resume} {
+
 # Open incremental global routing with the settings of the flow's route
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set_global_routing_layer_adjustment met1 0.45
@@ -564,6 +584,20 @@ global_route -end_incremental -congestion_report_file $reports/a1_grt_congestion
 
 mark "global route"
 
+} else {
+    # State of the stopped session: A0's placement and vias on li1, the
+    # spares used, the touched nets and the moved pins
+    source $resume_state
+    set a0_vias [dict create]
+    dict for {point entry} $a0_via_names {
+        lassign $entry name pad
+        dict set a0_vias $point [list [find_net $name] $pad]
+    }
+    set touched [lmap name $touched_names {find_net $name}]
+    set moved_pins [lmap pin $moved_pin_names {[find_inst [lindex $pin 0]] findITerm [lindex $pin 1]}]
+    puts "eco: resumed from $resume_db, [llength $used] spares, [llength $touched] nets touched"
+}
+
 # Route in detail and check antennas. No diode can be added, so the nets
 # that break a rule are compared with A0's list from its detailed route.
 # The router takes the access points stored in the database, so each pin
@@ -571,43 +605,65 @@ mark "global route"
 
 # Route. The router can stop with DRT-1231 on a pin of a net that the
 # ECO did not touch (seen on the A0 of rel5, u_prim_in.dropped[11]_reg's
-# RESET_B, a pin on met1): that net's wires are destroyed too, the cell
-# gets its class's access points back, and the route runs again.
-proc route_eco {report} {
-    for {set try 1} {$try <= 4} {incr try} {
-        utl::teeStringBegin
-        set stopped [catch {detailed_route -no_pin_access -output_drc $report -drc_report_iter_step 10 -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$stopped} {
-            return
-        }
-        set pins [regexp -all -inline -line {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} $log]
-        if {[llength $pins] == 0} {
-            error "eco: detailed route stopped: $message"
-        }
-        foreach {line pin} $pins {
-            set cut [string last / $pin]
-            set inst [find_inst [string range $pin 0 [expr {$cut - 1}]]]
-            set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-            set net [$iterm getNet]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            # Give the cell its class's access points back, which A0's
-            # router used
-            set kept [odb::dbIntProperty_find $inst a0_pin_access_idx]
-            if {$kept ne "NULL"} {
-                $inst setPinAccessIdx [$kept getValue]
-            }
-            puts "eco: route stopped on $pin without access point (DRT-1231), [$net getName] unrouted,\
-                [$inst getName] back on its class's access points, try [expr {$try + 1}]"
-        }
+# RESET_B, a pin on met1): that net's wires are destroyed too and the cell
+# gets its class's access points back. Routing again in the same session
+# then ended with 310 shorts between the seed nets that stayed through
+# every iteration (rel5's A1), as the routed repair's second pass ended
+# with 1,209 (trial tr4). So the session writes its database and state and
+# ends with exit code 3, and make starts a session that resumes from them.
+proc save_resume_state {} {
+    set file [open $::resume_state w]
+    puts $file "# State of a stopped A1 route session, written by eco/a1_eco.tcl"
+    puts $file [list set a0_placement $::a0_placement]
+    set names [dict create]
+    dict for {point entry} $::a0_vias {
+        lassign $entry net pad
+        dict set names $point [list [$net getName] $pad]
     }
-    error "eco: detailed route stopped with DRT-1231 four times"
+    puts $file [list set a0_via_names $names]
+    puts $file [list set used $::used]
+    puts $file [list set touched_names [lmap net $::touched {$net getName}]]
+    puts $file [list set moved_pin_names [lmap iterm $::moved_pins \
+        {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    close $file
+}
+proc route_eco {report} {
+    utl::teeStringBegin
+    set stopped [catch {detailed_route -no_pin_access -output_drc $report -drc_report_iter_step 10 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$stopped} {
+        return
+    }
+    set pins [regexp -all -inline -line {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} $log]
+    if {[llength $pins] == 0} {
+        error "eco: detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+        set cut [string last / $pin]
+        set inst [find_inst [string range $pin 0 [expr {$cut - 1}]]]
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        set net [$iterm getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        # Give the cell its class's access points back, which A0's
+        # router used
+        set kept [odb::dbIntProperty_find $inst a0_pin_access_idx]
+        if {$kept ne "NULL"} {
+            $inst setPinAccessIdx [$kept getValue]
+        }
+        puts "eco: route stopped on $pin without access point (DRT-1231), [$net getName] unrouted,\
+            [$inst getName] back on its class's access points"
+    }
+    write_db $::resume_db
+    save_resume_state
+    puts "eco: $::resume_db written, a new session resumes the route"
+    exit 3
 }
 
-set a0_antennas [antenna_list [file dirname $start_odb]/reports/8_drt_antennas.rpt]
+# A0's antenna nets, from the report of its last route
+set a0_antennas [antenna_list [file dirname $start_odb]/reports/8_eco2_antennas.rpt]
 set violation_report $reports/a1_drt_violations.rpt
 set antenna_rounds 3
 for {set round 1} {$round <= $antenna_rounds} {incr round} {

@@ -38,10 +38,19 @@ $(A1_ACCESS): $(A1_BUILD)/stamps/a1_access
 	set -o pipefail; A1_START_ODB=$(A1_START) A1_ACCESS_ODB=$@ openroad -python -no_init -exit eco/a1_pin_access.py \
 	    2>&1 | tee $(A1_LOGS)/a1_access.log | grep -E '^access:'
 
-# Final database, DEF, netlist and parasitics of A1
+# Final database, DEF, netlist and parasitics of A1. A session whose route
+# stops on a pin without access point ends with exit code 3 after writing
+# its database and state, and the next session resumes from them.
+A1_SESSIONS := 1 2 3 4
 $(A1_FINAL).odb: $(A1_BUILD)/stamps/a1_eco
 	@mkdir -p $(A1_LOGS)
-	set -o pipefail; $(A1_ECO_RUN) 2>&1 | tee $(A1_LOGS)/a1_eco.log | grep -E '^(eco|time):'
+	@rm -f $(A1_LOGS)/a1_eco.log; for session in $(A1_SESSIONS); do \
+	    echo "a1 eco: session $$session"; \
+	    A1_RESUME=$$(( session > 1 ? 1 : 0 )) $(A1_ECO_RUN) > $(A1_LOGS)/a1_eco_$$session.log 2>&1; status=$$?; \
+	    cat $(A1_LOGS)/a1_eco_$$session.log >> $(A1_LOGS)/a1_eco.log; \
+	    grep -E '^(eco|time):' $(A1_LOGS)/a1_eco_$$session.log; \
+	    test $$status -eq 3 || exit $$status; \
+	done; echo "a1 eco: still stopped after $(words $(A1_SESSIONS)) sessions"; exit 1
 $(A1_FINAL).def $(A1_FINAL).v $(A1_FINAL)_slow.spef $(A1_FINAL)_fast.spef: $(A1_FINAL).odb ;
 
 # GDS and layout picture, streamed as for A0
