@@ -4,9 +4,9 @@ Tile binner spare cells
 
 The routed design carries spare cells so that a later revision can change the logic in metal and vias
 alone. Every 100 x 100 um window of the standard-cell rows has an island of one NAND2, NOR2, XOR2,
-MUX2, inverter and buffer at drive strength 1 and one plain flip-flop. Islands of 12 XOR2 cells
-sit next to the ``clear_tile`` registers of both folds, the ``check_tile`` register of the checker and
-the ``near_full`` register of the list writer. Each island has its own ``sky130_fd_sc_hd__conb_1``,
+MUX2, inverter and buffer at drive strength 1 and one plain flip-flop. Islands of XOR2 cells stand
+at the cells that the A1 changes' gates feed: 12 at each fold's sweep selects, 20 at the check
+signature's low registers and 12 at the ``near_full`` register of the list writer. Each island has its own ``sky130_fd_sc_hd__conb_1``,
 whose low output ties every input of the island's gates and the flip-flop's data input. Gate outputs
 are left open. The flip-flop's clock pin is a leaf of the core clock tree. How the islands are sized
 and placed is given in the *Tile binner specification* under "Spare islands".

@@ -635,9 +635,22 @@ islands then take about 25,000 um2, or about 3.5% of the standard-cell area, aga
 inputs are tied, outputs are left open, and these cells carry ``dont_touch``. The spare flip-flop is
 a plain flop whose clock pin is a sink of the core clock tree and whose data input is tied. It has
 no ``dont_touch``, because the tree builder stops on a ``dont_touch`` flop, and it joins no scan
-chain. Extra islands of XOR2 cells sit next to the two ``clear_tile`` registers of the folds, the
-``check_tile`` register and the ``near_full`` register, for the A1 changes. The spare count and area
-are given in the run record of the placement that inserts them.
+chain.
+
+Extra islands of XOR2 cells serve the A1 changes. Each stands at the centre of the cells that such a
+gate feeds, because the gate's output has drive strength 1 and must drive a short net, while the long
+wire, if any, stays on an input whose driver already exists. The islands are:
+
+- 12 XOR2 at each fold's sweep selects, the cells of the fold on the low nine bits of ``clear_seed``
+  (traced through buffers);
+- 20 XOR2 at the check signature's low nine registers, beside which the start value's select gates
+  stand (two gates a bit, one for each bank's seed copy);
+- 12 XOR2 at the ``near_full`` register of the list writer.
+
+Until the release run ``rel5`` the islands stood next to the tile counters (``clear_tile`` of both
+folds, ``check_tile``). The sweep selects were then 100 to 150 um away and the check signature's 1.85 mm
+away, and A1's gate outputs and tile-index nets broke the slew limit by up to 1.0 ns (``signoff_a1_rel5``).
+The spare count and area are given in the run record of the placement that inserts them.
 
 
 Clocking
