@@ -28,56 +28,62 @@ on ``clear_start`` and count alike, so one XOR2 per bit, with ``u_fold_b.clear_t
 sweep selects of both folds. It sits on the last net of ``clear_seed``'s buffer tree that is common
 to the four selects, next to fold B. Equivalence proves this with the counters matched.
 
+The figures below are those of the release run ``a1_rel6`` on ``rel6``'s A0, whose XOR islands stand at
+the cells that the gates feed (``runs/closure_eco2.rst``). The first run of this record (on the A0 of the
+new floorplan and clock tree, 4 threads) used islands next to the tile counters and window islands
+round the checker's seed gates.
+
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Gates
-     - Spares
+     - Spares (``a1_rel6``)
    * - 1, near-full at 472
      - 1 NAND2, 1 MUX2
      - ``spare_x18_y4_nand2_0``, ``spare_x18_y4_mux2_0``
    * - 2, both folds' sweeps
      - 9 XOR2
-     - ``spare_u_fold_b_clear_tile_xor_{0,1,2,3,4,5,7,8,10}``
+     - ``spare_u_fold_b_sweep_xor_{0,1,3,4,6,7,8,9,10}``, at (917 to 929, 802 to 816) um beside fold B's
+       sweep selects
    * - 2, check start value
      - 18 XOR2
-     - 13 window islands around the checker's seed gates (``spare_x16_y6`` to ``spare_x19_y7``) and
-       ``spare_u_list_writer_near_full_xor_{1,2,4,7,9}``
+     - ``spare_u_checker_seed_xor_*``, 18 of the island's 20, at (1755 to 1773, 712 to 729) um beside
+       the check signature's low registers
 
-``build/a1/reports/a1_spares.txt`` lists each gate with its place and output net. The checker's own
-XOR island stands 1.4 mm from the seed gates, beside the ``check_tile`` registers, so none of its
-gates was used.
+``build/a1/reports/a1_spares.txt`` lists each gate with its place and output net.
 
 Routing and checks
 ==================
 
-Global routing rerouted the 93 touched nets. Each detailed route ended with no router violation.
-A0 has no antenna net. Two ECO nets from the near-full island to the checker's seed gates break the
-antenna rule, and the script routed them twice more from their guides without a change::
+Global routing rerouted the 80 touched nets. No route stopped on a pin without access point, and each
+detailed route ended with no router violation. A0 has no antenna net. The first route left three
+antenna nets new against A0 (``clear_seed[8]``, ``net7281``, ``net7290``), which the lift round cleared::
 
-    eco: route 3, 0 router violations, 2 antenna nets (0 in A0), new: a1_check_tile_seed0_8 a1_check_tile_seed1_4
+    eco: route 1, 0 router violations, 3 antenna nets (0 in A0), new: {clear_seed\[8\]} net7281 net7290
+    eco: route 2, 0 router violations, 0 antenna nets (0 in A0), new:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - A1
-   * - Setup WNS at ss / ff (ns)
-     - 0.096 / 3.008
-   * - Hold WNS at ss / ff (ns)
-     - 0.231 / 0.005
+     - A1 (``a1_rel6``)
+   * - Setup WNS at ss / ff (ns), flow extraction
+     - 0.146 / 2.990
+   * - Hold WNS at ss / ff (ns), flow extraction
+     - 0.459 / 0.103
+   * - Slew and capacitance violators, flow extraction
+     - 0 and 0
    * - Router violations
      - 0
    * - Antenna nets
-     - 2, both ECO nets
+     - 0
    * - Cells, area
-     - 59,106, 756,790 um2, as in A0
+     - 59,497, 759,343 um2, as in A0
 
-Sign-off of A1 against this A0, ``signoff run signoff/tile_binner_a1.toml --only equiv,frozen``:
-``equiv`` passed 6 of 6 items (182 s) against ``build/a1/1_synth.v``, and ``frozen`` passed all five
-items (placement, base layers, pins, ports and outline, 80 s), with no cell added, removed, resized
-or moved and 111 nets rerouted.
+``signoff run signoff/tile_binner_a1.toml --record`` on it (run ``signoff_a1_rel6``) gives SIGNOFF PASS
+with 30 checks passed, among them equiv against ``build/a1/1_synth.v``, frozen (placement, base layers,
+pins, ports and outline), drc, lvs, antenna, slack and electrical.
 
 li1
 ===
@@ -100,6 +106,10 @@ restores such a pad as a patch on li1 alone, on the net that holds the pin now::
     access: 59106 cells, 1128376 access points, 17177 pins held to A0's vias alone (a pad stands out of the pin)
     eco: li1 pad of A0 restored at 923450 815490 on u_fold_b/_1478_/A0 (u_fold_b/w_data\[3\])
     eco: 142 vias on li1 removed or added, 1 pads of A0 restored, 0 changes of li1 left
+
+That was the first run. In ``a1_rel6`` 133 vias on li1 were removed or added, one pad of A0 was restored
+(on ``u_bank_ctrl.seed_copy1[8]_reg/Q``) and no change of li1 was left; ``make layout-xor`` found no
+difference on the 32 layers through li1.
 
 ``make layout-xor`` compares A1's GDS with A0's on the 32 layers through li1 that either file holds.
 With A0's GDS streamed from ``build/flow/6_final.def``, and again with ``build/flow/6_final.gds``,
@@ -147,6 +157,5 @@ same. The database of A1 carries the 1.1 million access points and is 290 MB, ag
 What was not run
 ================
 
-The full sign-off of A1 (timing, electrical, antenna, DRC, LVS) was not run here. The two antenna
-nets above are new against A0. The restored pad is a shape on li1 alone, and the sign-off DRC
-has not yet seen one.
+The first run of this record was judged by ``--only equiv,frozen`` alone. The release run
+``a1_rel6`` had the full sign-off above.

@@ -57,3 +57,10 @@ a1_rel5,a764f36,A1 ECO on the release A0,-0.023,-0.023,0.098 (ff),,310 router vi
 signoff_a1_rel5,a764f36,A1 sign-off (recorded),-0.023,-0.023,0.084,,0,41554 synth / 59446 placed,758519,SIGNOFF FAIL: 27 pass incl. equiv frozen drc lvs routing antenna gatesim bench mutants; fail slack (the A0 endpoint) and electrical (86 slew pins worst spare_x16_y7_xor2_0/B 2.496 ns; 16 capacitance worst place7292/X 136.4 fF); the router's 310 violations are not DRC errors at sign-off
 views_rel5,a764f36,hand-off views of A0 and A1,,,,,,,,make views-a0 and views-a1 built (GDS LEF Liberty and SPEF at ss tt ff netlist SDC of both modes); clk insertion 4.372/2.481/1.640 ns at ss/tt/ff on A0
 ci_7a64,7a6422a (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 801 s
+tr4,f82b8b5 to 014c72a (trials),second routed repair pass on rel5's first pass (4 threads),0.175,0.000,0.101 (ff),,0 router violations (fifth try),59485,758914,first try stopped on DRT-1231 at u_prim_in.dropped[11]_reg/RESET_B; routing again in the same session left 1209 shorts through 64 iterations; pin_access before the route did not prevent the stop; moving the cell 1.38 um and routing in a new session gave 0 violations; extracted after: 0 slew 0 capacitance (not kept)
+rel6b,014c72a with rel5's islands,fallback: rel5's detailed route and both repair passes (8 threads),,,,,,,,stopped once rel6 was through the second pass
+rel6,014c72a (make finish reruns nothing at 4d53ffb),A0 from synthesis to GDS with the second repair pass (8 threads),0.145,0.000,0.102 (ff),0,0 router violations,59497,759343,XOR islands at the A1 gates' loads; first pass 224 slew 18 cap before; second pass 42 slew 2 cap before and 0/0 after; no DRT-1231 stop; place 8 min cts 4 grt 3 drt 30 eco 28 eco2 9 finish 1
+signoff_rel6,bc796d9 with the slack and electrical pending rows removed (4d53ffb),A0 sign-off (recorded; second run),0.145,0.000,0.076,,0,41384 synth / 59497 placed,759343,SIGNOFF PASS: 29 passed; the first run on the same database failed only on the stale slack and electrical pending rows (nothing failed under them) and was stopped
+a1_rel6,bc796d9,A1 ECO on rel6's A0,0.146,0.000,0.103 (ff),,0 router violations,59497 placed (no cell added),759343,spares 2 and 27 (fold B sweep island 9 and check signature island 18); 0 slew 0 capacitance on flow extraction; 0 antenna nets after one lift round; li1 0 changes left; no DRT-1231 stop; 10 min
+signoff_a1_rel6,bc796d9,A1 sign-off (recorded),0.146,0.000,0.080,,0,41554 synth / 59497 placed,759343,SIGNOFF PASS: 30 passed incl. equiv frozen drc lvs slack electrical
+own_rel6,bc796d9,own checks on rel6's A0,,,,,,,,scan sim 8 chains PASS; reset xsim 884 PASS; floorplan PASS (378 windows 414 islands 3.27% 48.2%); clock check FAIL at ss on u_list0.u_sram/clk0 and clk1 (0.290 and 0.263 ns ahead; 0.0 within 0.25 wanted) and PASS at ff; spare count PASS; layout XOR through li1 empty on 32 layers
