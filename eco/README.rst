@@ -113,17 +113,17 @@ The two folds' sweep counters (``u_fold_a.clear_tile`` and ``u_fold_b.clear_tile
 on ``clear_start`` and count alike, and ``clear_seed`` reaches the sweep selects of all four signature
 banks through one buffer tree. One XOR2 per bit, with ``u_fold_b.clear_tile[i]`` as its other input,
 therefore sits on the last net of that tree that is common to the four selects and feeds both folds.
-The gates come from fold B's island (``spare_u_fold_b_clear_tile_*``). Equivalence proves this with
-the counters matched.
+The gates come from fold B's island at its sweep selects (``spare_u_fold_b_sweep_*``). Equivalence
+proves this with the counters matched.
 
 In the checker, synthesis merged the seed select with bank control's ``disp_bank ? seed_copy1 :
 seed_copy0``, so the netlist has no ``disp_seed`` net. Each bit takes ``seed_copy0[i]`` and
 ``seed_copy1[i]`` on a gate of its own in front of ``check_sig[i]``, and each of those two inputs gets
 an XOR2 with ``check_tile[i]``, 18 in all. ``check_tile`` is loaded when the request is taken, one
-cycle before ``S_READ``, and holds through the retry. The checker's island
-(``spare_u_checker_check_tile_*``) stands 1.4 mm from those gates, beside the ``check_tile``
-registers, so the gates come from the window islands around the seed gates and from the near-full
-island. Bits 31:9 of the seed and every register are unchanged.
+cycle before ``S_READ``, and holds through the retry. The gates come from the checker's island of 20
+beside the low ``check_sig`` registers (``spare_u_checker_seed_*``), and each takes ``check_tile[i]``
+from the nearest net of its buffer tree whose driver is stronger than drive 1. Bits 31:9 of the seed
+and every register are unchanged.
 
 One XOR2 per fold and bit, as the RTL has it, would need 36 gates, more than the specification's 30
 for a change.
