@@ -65,3 +65,5 @@ a1_rel6,bc796d9,A1 ECO on rel6's A0,0.146,0.000,0.103 (ff),,0 router violations,
 signoff_a1_rel6,bc796d9,A1 sign-off (recorded),0.146,0.000,0.080,,0,41554 synth / 59497 placed,759343,SIGNOFF PASS: 30 passed incl. equiv frozen drc lvs slack electrical
 own_rel6,bc796d9,own checks on rel6's A0,,,,,,,,scan sim 8 chains PASS; reset xsim 884 PASS; floorplan PASS (378 windows 414 islands 3.27% 48.2%); clock check FAIL at ss on u_list0.u_sram/clk0 and clk1 (0.290 and 0.263 ns ahead; 0.0 within 0.25 wanted) and PASS at ff; spare count PASS; layout XOR through li1 empty on 32 layers
 views_rel6,f0919cf,hand-off views of A0 and A1,,,,,,,,make views built (GDS LEF Liberty and SPEF at ss tt ff netlist SDC of both modes; one corner a session); clk insertion 4.312/2.447/1.620 ns and ring_clk 4.579/2.499/1.631 ns at ss/tt/ff on A0
+ci_f091,f0919cf (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 828 s
+ci_647f,647f623 (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 794 s
