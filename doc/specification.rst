@@ -715,6 +715,18 @@ the 0.37 ns and the 0.47 ns with margin and leaves the writes over 2 ns. The lis
 stay there. The project's clock check holds the signature macros to the offset within 0.25 ns at ss
 and 0.15 ns at ff, and the list-state macros to the mean within the same tolerances.
 
+The tree stage places those taps on placement estimates, and the routed tree differs from them: in
+``rel6`` the list-state macro ``u_list0`` had both clock pins 0.29 and 0.26 ns ahead of the mean at ss,
+outside the 0.25 ns, while every pin was within tolerance at ff. Each of the two routed repair passes
+therefore measures every macro clock pin again on the extracted routes, at ss and at ff, as a share of
+the tolerance at that corner. Where a pin uses more than 40% of its tolerance at either corner, small
+clock buffers go between its tap wire and its own buffer, one at a time, for an early pin, or come out
+again for a late one, while each step makes the larger of the two shares smaller. A buffer adds about
+0.15 ns at ss and 0.05 ns at ff, so a pin early at both corners comes back at both. The tree nets
+themselves are not touched, since a net whose pins change is timed on its estimate from then on and
+would shift every sink below it, so a pin that comes late stays as it is, and the clock check judges
+it.
+
 The tree brings falling edges to the registers earlier than rising ones, by about 0.37 ns at ss and
 0.09 ns at ff, so the high time seen inside is that much shorter than at the pin. The fold reads,
 which launch on the falling edge, rest on the 45% to 55% duty cycle at the pin that the *Tile

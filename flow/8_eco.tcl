@@ -11,6 +11,7 @@
 # settings below before it sources this script.
 source [file join [file dirname [info script]] backend_common.tcl]
 source $flow_dir/routed_repair.tcl
+source $flow_dir/macro_clock.tcl
 set eco_defaults {
     eco_pass 1
     from_stage 8_drt
@@ -49,6 +50,13 @@ mark "parasitics"
 # on them stops (RSZ-0074), and global_route leaves routed nets alone.
 est::set_parasitics_src placement
 set places [instance_places]
+
+# Bring the macro clock pins to the specification's offsets on the
+# extracted routes (flow/macro_clock.tcl), ahead of the repairs, so that
+# these time the macros as they are then clocked
+set figures [dict merge $figures [retap_macro_clocks $eco_pass]]
+
+mark "macro clock pins"
 
 # Keep npc.2 between abutted cells
 set replaced_cells [replace_npc_cells]

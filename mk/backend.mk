@@ -35,10 +35,11 @@ $(BUILD)/stamps/7_grt: flow/7_grt.tcl $(BACKEND_COMMON) flow/routed_repair.tcl f
 	$(call stamp)
 $(BUILD)/stamps/8_drt: flow/8_drt.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/7_grt.odb FORCE
 	$(call stamp)
-$(BUILD)/stamps/8_eco: flow/8_eco.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl $(BUILD)/8_drt.odb FORCE
+$(BUILD)/stamps/8_eco: flow/8_eco.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl \
+    flow/macro_clock.tcl $(BUILD)/8_drt.odb FORCE
 	$(call stamp)
 $(BUILD)/stamps/8_eco2: flow/8_eco2.tcl flow/8_eco.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl \
-    $(BUILD)/8_eco.odb $(BUILD)/8_eco_slow.spef $(BUILD)/8_eco_fast.spef FORCE
+    flow/macro_clock.tcl $(BUILD)/8_eco.odb $(BUILD)/8_eco_slow.spef $(BUILD)/8_eco_fast.spef FORCE
 	$(call stamp)
 $(BUILD)/stamps/9_finish: flow/9_finish.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/8_eco2.odb FORCE
 	$(call stamp)

@@ -1,0 +1,317 @@
+# Macro clock pins against the routed tree
+#
+# The tree stage (flow/6_cts.tcl) hangs each macro clock pin's own buffer
+# on the tree net whose estimated arrival fits the specification's offset
+# from the core registers' mean. On the routed tree that estimate is off:
+# in rel6 u_list0's clock pins stood 0.290 and 0.263 ns ahead of the
+# register mean at ss, where 0.0 ns within 0.25 ns is wanted, while at ff
+# they were within tolerance (own clock check, scripts/check_clock_tree.tcl).
+# The first routed repair pass measures each pin on the extracted routes,
+# at both corners, and adds or takes away delay buffers ahead of the pin's
+# own buffer, one at a time, while that brings the pin nearer its offset.
+# The repairs after it then see the clock as the macro gets it.
+#
+# The offsets and tolerances are the specification's (Clock structure,
+# macro clock offset), the same as the own clock check holds.
+
+set macro_clock_offsets {
+    slow {u_sig_* 1.0e-9 u_list* 0.0}
+    fast {u_sig_* 0.4e-9 u_list* 0.0}
+}
+set macro_clock_tolerances {slow 0.25e-9 fast 0.15e-9}
+# A pin is moved only when it uses more than this share of its tolerance
+# at a corner, and then towards the middle of both
+set macro_clock_share 0.4
+set macro_clock_name core_clk
+set macro_clock_master sky130_fd_sc_hd__clkbuf_2
+set macro_clock_chain_limit 8
+
+# Latest arrival of a clock's rising edge at a pin in one scene, from the
+# path tags, which give the scene and the clock
+proc scene_clock_arrival {pin clock scene} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\d+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name clock_name]} {
+            continue
+        }
+        if {$name ne $scene || $clock_name ne $clock} {
+            continue
+        }
+        set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+# Mean clock arrival of the core registers in each scene
+proc register_clock_means {clock} {
+    set macro_pins [lmap item [macro_clock_iterms] {get_pins [iterm_name $item]}]
+    set sums [dict create slow 0.0 fast 0.0]
+    set counts [dict create slow 0 fast 0]
+    foreach pin [all_registers -clock_pins] {
+        if {[lsearch -exact $macro_pins $pin] >= 0} {
+            continue
+        }
+        foreach scene {slow fast} {
+            set time [scene_clock_arrival $pin $clock $scene]
+            if {$time ne ""} {
+                dict set sums $scene [expr {[dict get $sums $scene] + $time}]
+                dict incr counts $scene
+            }
+        }
+    }
+    set means [dict create]
+    foreach scene {slow fast} {
+        if {[dict get $counts $scene] == 0} {
+            error "macro clock: no register has a $clock arrival at $scene"
+        }
+        dict set means $scene [expr {[dict get $sums $scene] / [dict get $counts $scene]}]
+    }
+    return $means
+}
+
+proc iterm_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+proc macro_clock_iterms {} {
+    set iterms {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[regexp {^clk\d+$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend iterms $iterm
+            }
+        }
+    }
+    return $iterms
+}
+
+# The pin's offset from the register mean at each scene, against the
+# wanted one, as a share of the tolerance; the cost is the larger share
+proc macro_clock_errors {iterm means} {
+    set pin [get_pins [iterm_name $iterm]]
+    set errors [dict create]
+    foreach scene {slow fast} {
+        set wanted ""
+        foreach {pattern early} [dict get $::macro_clock_offsets $scene] {
+            if {$wanted eq "" && [string match $pattern [[$iterm getInst] getName]]} {
+                set wanted [expr {-$early}]
+            }
+        }
+        if {$wanted eq ""} {
+            error "macro clock: no offset for [iterm_name $iterm]"
+        }
+        set time [scene_clock_arrival $pin $::macro_clock_name $scene]
+        if {$time eq ""} {
+            error "macro clock: no clock arrival at [iterm_name $iterm] at $scene"
+        }
+        dict set errors $scene [expr {$time - [dict get $means $scene] - $wanted}]
+    }
+    return $errors
+}
+proc macro_clock_cost {errors} {
+    set cost 0.0
+    foreach scene {slow fast} {
+        set cost [expr {max($cost, abs([dict get $errors $scene]) / [dict get $::macro_clock_tolerances $scene])}]
+    }
+    return $cost
+}
+
+# The pin's own clock buffer, which the tree stage placed beside it
+proc macro_clock_buffer {iterm} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || ![string match *_clock_buffer [[$driver getInst] getName]]} {
+        error "macro clock: [iterm_name $iterm] is not driven by its own clock buffer"
+    }
+    return [$driver getInst]
+}
+
+# One delay buffer more ahead of the pin's buffer, beside it
+proc add_macro_clock_delay {buffer label} {
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    lassign [lrange [$input getAvgXY] 1 2] x y
+    set name [$buffer getName]_$label
+    set delay [add_cell $name $::macro_clock_master $x $y]
+    set feed [odb::dbNet_create $::block ${name}_net]
+    $feed setSigType CLOCK
+    [$delay findITerm A] connect $source
+    [$delay findITerm X] connect $feed
+    $input disconnect
+    $input connect $feed
+    return $delay
+}
+
+# Take the delay buffer just ahead of the pin's buffer away, if this step
+# added it (in either pass) and it drives that buffer alone. The tree
+# stage's own delay chains stand ahead of the tap buffer, on tree nets,
+# and are left.
+proc remove_macro_clock_delay {buffer} {
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set driver [driver_of $feed]
+    if {$driver eq "" || [llength [loads_of $feed]] != 1} {
+        return 0
+    }
+    set delay [$driver getInst]
+    if {![regexp {_clock_buffer_retap\d+(_raised)?_\d+$} [$delay getName]]} {
+        return 0
+    }
+    set source [[$delay findITerm A] getNet]
+    $input disconnect
+    $input connect $source
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $feed
+    return 1
+}
+
+# One step towards the offset: a delay buffer more for an early pin, one
+# of this step's delay buffers less for a late one. Returns the step that
+# undoes it, or nothing where no step is left.
+proc macro_clock_step {buffer early label} {
+    if {$early} {
+        add_macro_clock_delay $buffer $label
+        return [list remove_macro_clock_delay $buffer]
+    }
+    if {[remove_macro_clock_delay $buffer]} {
+        return [list add_macro_clock_delay $buffer $label]
+    }
+    return ""
+}
+
+# Hang the pin's tap buffer, which the tree stage placed beside the
+# driver of a tree net, one level higher: on that driver's input net,
+# which reaches the same place. Returns the step that undoes it, or
+# nothing where the net above is no clock buffer's. It moves the pin by a
+# whole level, 0.55 ns at ss on rel7's u_sig_b1 clk0, so delay buffers
+# then bring it back. It changes the pins of two tree nets, which are
+# timed on their estimates from then on: on the detailed routes of rel7
+# that moved their other sinks by about 0.025 ns and the register mean
+# by 0.003 ns (an ad hoc session, not part of the flow).
+proc raise_macro_clock_tap {buffer} {
+    set tap_driver [driver_of [[$buffer findITerm A] getNet]]
+    if {$tap_driver eq "" || ![string match *_clock_tap [[$tap_driver getInst] getName]]} {
+        return ""
+    }
+    set tap_input [[$tap_driver getInst] findITerm A]
+    set net [$tap_input getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {__clkbuf_\d+$} [master_of [$driver getInst]]]} {
+        return ""
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL" || [driver_of $above] eq ""} {
+        return ""
+    }
+    reconnect_input $tap_input $above
+    return [list reconnect_input $tap_input $net]
+}
+proc reconnect_input {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Steps while each makes the larger share smaller. Returns the errors,
+# the cost and the number of steps kept.
+proc macro_clock_walk {iterm buffer means early errors cost label} {
+    set steps 0
+    while {$cost > $::macro_clock_share && $steps < $::macro_clock_chain_limit} {
+        set undo [macro_clock_step $buffer $early ${label}_$steps]
+        if {$undo eq ""} {
+            break
+        }
+        sta::worst_slack_cmd max
+        set trial [macro_clock_errors $iterm $means]
+        set trial_cost [macro_clock_cost $trial]
+        if {$trial_cost >= $cost} {
+            {*}$undo
+            sta::worst_slack_cmd max
+            break
+        }
+        set errors $trial
+        set cost $trial_cost
+        incr steps
+    }
+    return [list $errors $cost $steps]
+}
+
+# Bring each macro clock pin to its offset, one step at a time while a
+# step makes its larger share of tolerance smaller. Returns the figures:
+# pins moved, steps taken, and the worst share before and after.
+proc retap_macro_clocks {pass} {
+    sta::worst_slack_cmd max
+    set means [register_clock_means $::macro_clock_name]
+    puts [format "macro clock: register mean %.3f ns at slow, %.3f ns at fast" \
+        [expr {[dict get $means slow] * 1e9}] [expr {[dict get $means fast] * 1e9}]]
+    set moved 0
+    set taken 0
+    set worst_before 0.0
+    set worst_after 0.0
+    foreach iterm [macro_clock_iterms] {
+        set buffer [macro_clock_buffer $iterm]
+        set errors [macro_clock_errors $iterm $means]
+        set cost [macro_clock_cost $errors]
+        set before $errors
+        set worst_before [expr {max($worst_before, $cost)}]
+        set early [expr {[dict get $errors slow] / [dict get $::macro_clock_tolerances slow]
+            + [dict get $errors fast] / [dict get $::macro_clock_tolerances fast] < 0.0}]
+        lassign [macro_clock_walk $iterm $buffer $means $early $errors $cost retap${pass}] errors cost steps
+        set how [expr {$steps == 0 ? "left" : "$steps [expr {$early ? "delay buffers added" : "delay buffers taken away"}]"}]
+
+        # A late pin with no delay buffer left to take away: its tap one
+        # level higher, and delay buffers after it, kept only if together
+        # they make the larger share smaller
+        if {!$early && $cost > $::macro_clock_share} {
+            set undo [raise_macro_clock_tap $buffer]
+            if {$undo eq ""} {
+                puts "macro clock: [iterm_name $iterm] is late, and its tap can't go higher"
+            } else {
+                sta::worst_slack_cmd max
+                set raised [macro_clock_errors $iterm $means]
+                lassign [macro_clock_walk $iterm $buffer $means 1 $raised [macro_clock_cost $raised] \
+                    retap${pass}_raised] raised_errors raised_cost raised_steps
+                if {$raised_cost < $cost} {
+                    set errors $raised_errors
+                    set cost $raised_cost
+                    incr steps [expr {1 + $raised_steps}]
+                    set how "tap raised one level, $raised_steps delay buffers added"
+                } else {
+                    for {set index 0} {$index < $raised_steps} {incr index} {
+                        remove_macro_clock_delay $buffer
+                    }
+                    {*}$undo
+                    sta::worst_slack_cmd max
+                    set how "$how, tap left (one level higher it would miss by more)"
+                }
+            }
+        }
+        if {$steps > 0} {
+            incr moved
+            incr taken $steps
+        }
+        puts [format "macro clock: %s %+.3f / %+.3f ns from its offset at slow / fast, %s, then %+.3f / %+.3f ns" \
+            [iterm_name $iterm] [expr {[dict get $before slow] * 1e9}] [expr {[dict get $before fast] * 1e9}] \
+            $how \
+            [expr {[dict get $errors slow] * 1e9}] [expr {[dict get $errors fast] * 1e9}]]
+    }
+
+    # Measure every pin again, since a tap moved on a tree net moves the
+    # other pins on that net a little
+    sta::worst_slack_cmd max
+    foreach iterm [macro_clock_iterms] {
+        set errors [macro_clock_errors $iterm $means]
+        set worst_after [expr {max($worst_after, [macro_clock_cost $errors])}]
+        puts [format "macro clock: %s ends %+.3f / %+.3f ns from its offset at slow / fast" [iterm_name $iterm] \
+            [expr {[dict get $errors slow] * 1e9}] [expr {[dict get $errors fast] * 1e9}]]
+    }
+    return [dict create macro_clock_pins_moved $moved macro_clock_steps $taken \
+        macro_clock_worst_share_before [format %.2f $worst_before] \
+        macro_clock_worst_share_after [format %.2f $worst_after]]
+}
