@@ -211,7 +211,41 @@ proc raise_macro_clock_tap {buffer} {
         return ""
     }
     reconnect_input $tap_input $above
-    return [list reconnect_input $tap_input $net]
+    if {[llength [loads_of $net]] > 0} {
+        return [list reconnect_input $tap_input $net]
+    }
+
+    # The buffer below served this tap alone, as the tree stage's delay
+    # chain ahead of a tap does: take it out with its net, which the router
+    # would otherwise find without a load (DRT-0222 on rel7's first try)
+    set inst [$driver getInst]
+    set undo [list restore_clock_buffer [$inst getName] [master_of $inst] {*}[$inst getLocation] \
+        $above [$net getName] $tap_input]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return $undo
+}
+proc restore_clock_buffer {name master x y above net_name tap_input} {
+    set inst [add_cell $name $master $x $y]
+    set net [odb::dbNet_create $::block $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $above
+    [$inst findITerm X] connect $net
+    reconnect_input $tap_input $net
+}
+
+# Every clock net that drives something, once the taps have moved
+proc check_clock_loads {} {
+    set bare {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [driver_of $net] ne "" && [llength [loads_of $net]] == 0
+                && [llength [$net getBTerms]] == 0} {
+            lappend bare [$net getName]
+        }
+    }
+    if {[llength $bare] > 0} {
+        error "macro clock: clock nets without a load: [join $bare {, }]"
+    }
 }
 proc reconnect_input {iterm net} {
     $iterm disconnect
@@ -304,6 +338,7 @@ proc retap_macro_clocks {pass} {
 
     # Measure every pin again, since a tap moved on a tree net moves the
     # other pins on that net a little
+    check_clock_loads
     sta::worst_slack_cmd max
     foreach iterm [macro_clock_iterms] {
         set errors [macro_clock_errors $iterm $means]
