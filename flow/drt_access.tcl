@@ -73,6 +73,23 @@ proc move_along_row {inst} {
             break
         }
     }
+
+    # In a packed row the legalizer puts the cell back in its own place
+    # from every offset, since that is the nearest hole (rel7's first pass,
+    # u_ring.staging[9]_reg). Then a locked stand-in of the same master
+    # holds that place while the cell is legalized, and goes again after.
+    if {[$inst getLocation] eq [list $x $y]} {
+        set blocker [odb::dbInst_create $::block [$inst getMaster] drt_access_blocker]
+        $blocker setOrient [$inst getOrient]
+        $blocker setLocation $x $y
+        $blocker setPlacementStatus LOCKED
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $step}] $y
+        pad_cells
+        detailed_placement
+        odb::dbInst_destroy $blocker
+        puts "route: [$inst getName] legalized with its own place held"
+    }
     restore_statuses $statuses
     check_placement
     if {[$inst getLocation] eq [list $x $y]} {
