@@ -13,8 +13,8 @@
 # top-left leaves of the tree are its latest. This stage times the second
 # pass's
 # extraction, splits each long net that is over its slew or capacitance
-# limit with a buffer, moves each spare flop that is nearly out of the
-# clock window to a nearby leaf where that brings it nearer the mean,
+# limit with a buffer, moves each spare flop at the clock window's late
+# edge to a nearby leaf where that brings it nearer the mean,
 # legalizes the new cells alone and routes the changed nets again.
 # Detailed routing runs in sessions of flow/8_route.tcl, which make
 # starts.
@@ -112,10 +112,15 @@ dict set figures split_nets $split
 
 mark "long nets split"
 
-# Spare flops that stand within a tenth of the clock window of its late
-# edge, against the core registers' mean at ss: the clock pin goes to the
-# nearby leaf net that brings the flop nearest the mean. The window is the
-# own clock check's and sign-off's 0.5 ns. Only spares are moved: they
+# Spare flops that stand within 5 ps of the clock window's late edge, or
+# past it, against the core registers' mean at ss: the clock pin goes to
+# the leaf net within 300 um that brings the flop nearest the mean. The
+# window is the own clock check's and sign-off's 0.5 ns. On rel7 the
+# leaves near spare_x1_y17_dff were its own (+0.497 ns) and one 259 um
+# away (+0.449 ns on the estimate). The other two spares on its leaf, at
+# +0.491 and +0.493 ns, are left, since each would add such a branch to
+# the other leaf and make its registers later, while the one moved takes
+# its branch off its own leaf. Only spares are moved: they
 # drive nothing, so no hold path changes with their clock, while a
 # functional register clocked earlier would lose hold on its fanout,
 # which this stage doesn't repair. A first version hung such registers
@@ -123,8 +128,8 @@ mark "long nets split"
 # fanout to +0.015 ns of hold at ff, and the spares' long branches on the
 # trunk net clknet_7_43 to 1.66 ns of slew at ss.
 set window 0.5e-9
-set guard 0.45e-9
-set leaf_reach_um 80.0
+set guard 0.495e-9
+set leaf_reach_um 300.0
 set leaf_tries 6
 sta::worst_slack_cmd max
 set means [register_clock_means $macro_clock_name]
