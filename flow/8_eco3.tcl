@@ -187,6 +187,13 @@ foreach pin [all_registers -clock_pins] {
         puts [format "eco3: %s left at %+.3f ns, no leaf within %.0f um brings it nearer" $name \
             [expr {($time - $mean) * 1e9}] $leaf_reach_um]
     } else {
+        # The leaf left behind keeps a wire to this pin, which the
+        # router does not see as a short (on rel7 sign-off found it on li1
+        # and met1): route that leaf again too
+        set wire [$home getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
         incr moved_spares
         puts [format "eco3: %s from %+.3f to %+.3f ns of the register mean, on %s" $name \
             [expr {($time - $mean) * 1e9}] [expr {([lindex $best 2] - $mean) * 1e9}] [[lindex $best 1] getName]]

@@ -84,7 +84,7 @@ if {[llength $seed_loads] == 0} {
     exit 1
 }
 set seed_spares [expr {$case eq "bad" ? 31 : 1}]
-set islands {spare_u_fold_a_clear_tile spare_u_fold_b_clear_tile spare_u_checker_check_tile}
+set islands {spare_u_fold_a_sweep spare_u_fold_b_sweep spare_u_checker_seed}
 for {set index 0} {$index < $seed_spares} {incr index} {
     set island [lindex $islands [expr {$index / 12}]]
     lassign [lindex $seed_loads [expr {$index % [llength $seed_loads]}]] net load
