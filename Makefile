@@ -42,11 +42,14 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 
 # Stage stamps hold a hash of the stage's inputs and settings, and change
-# only when that content changes, so a stage reruns on new content alone
+# only when that content changes, so a stage reruns on new content alone.
+# The new hash goes to a file of this shell's own, so that two makes on
+# one build folder don't compare each other's half-written hashes: on
+# rel7 two makes at once rewrote the stamp of 3_pdn so and ran it again.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(@F) changed"; fi
 endef
 
 COMMON := flow/config.tcl

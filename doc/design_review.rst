@@ -213,12 +213,16 @@ specification only.
        and came 1.54 to 1.58 ns ahead at the tree stage, 0.6 ns more than wanted.
      - medium
      - The tree stage times every macro tap after placing it, moves a tap that misses by more than
-       the tolerance, and delays a pin that is still early by a chain of small clock buffers. It
-       counts the pins still off (``macro_pins_off_offset``) but does not stop on them.
-     - Fails the project's clock check at ss on two pins: ``u_list0`` ``clk0`` and ``clk1`` are 0.290 and
-       0.263 ns ahead where 0.0 ns within 0.25 ns is wanted (run ``rel6``, own checks; the tree stage
-       counted 6 pins off on its estimates). In ``rel5`` the pin was ``u_sig_b1`` ``clk0``, 0.701 ns ahead
-       for 1.0 ns. At ff every pin is within its tolerance. The miss stands in the pending list
+       the tolerance, and delays a pin that is still early by a chain of small clock buffers. Both
+       routed repair passes then time every macro clock pin again on the extracted routes at ss and ff
+       and step it towards its offset, with delay buffers between its tap wire and its own buffer, or
+       its tap one tree level higher (``flow/macro_clock.tcl``).
+     - Holds (run ``rel7``, own checks ``own_rel7``). The first pass found ``u_list0`` clk0 0.253 ns early
+       and ``u_sig_b1`` clk0 0.272 ns late at ss on the detailed routes, the worst pin at 1.09 of its
+       tolerance, and left 0.37; on the final database every macro pin is within 0.09 ns of its
+       offset at ss and 0.05 ns at ff, and the own clock check passes at both corners. In ``rel6``
+       (without the routed step) ``u_list0`` clk0 and clk1 were 0.290 and 0.263 ns ahead at ss for 0.0
+       within 0.25 ns, and in ``rel5`` ``u_sig_b1`` clk0 was 0.701 ns ahead for 1.0 ns
    * - 10
      - The list-state macros stay at the mean while their read and write paths were said to have only
        0.55 and 0.66 ns. A list macro clocked early takes that from its writes, one clocked late from
@@ -275,9 +279,11 @@ specification only.
      - high
      - The trunk nets route on met3 to met5, and their guide runs that global routing still drops onto
        met1 and met2 along the macros' edges are moved two layers up before each detailed route.
-     - Holds (runs ``signoff_rel5`` and ``signoff_rel6``): sign-off's ``clocks`` check passes, with the
-       port registers' skew within 0.5 ns at every corner, and no clock pin is over the slew limit; the
-       core tree spreads 0.898 ns at ss in ``rel5`` and 0.973 ns in ``rel6``. It failed in
+     - Holds (runs ``signoff_rel5``, ``signoff_rel6`` and ``signoff_rel7``): sign-off's ``clocks`` check
+       passes, with the port registers' skew within 0.5 ns at every corner, and no clock pin is over the
+       slew limit; the core tree spreads 0.898 ns at ss in ``rel5``, 0.973 ns in ``rel6`` and 0.978 ns
+       in ``rel7``, where one spare flop at 0.502 ns after the mean was moved to another leaf by the
+       final targeted ECO. It failed in
        ``signoff_rel2b`` at 0.931 ns
    * - 16
      - An offset built from buffers scales with the corner, and hold is repaired only at ss and ff.
@@ -286,8 +292,8 @@ specification only.
      - medium
      - The routed repair repairs hold at ff with 0.1 ns of margin, which covers tt; no hold repair
        runs at tt itself.
-     - Holds (runs ``signoff_rel5`` and ``signoff_rel6``): hold passes at every corner in both modes,
-       +0.084 and +0.076 ns at worst.
+     - Holds (runs ``signoff_rel5``, ``signoff_rel6`` and ``signoff_rel7``): hold passes at every corner
+       in both modes, +0.084, +0.076 and +0.079 ns at worst.
        In ``signoff_rel2b`` it had failed at tt by 0.0001 ns on ``u_checker.fifo_entry0[16]`` to
        ``u_checker.fifo_entry2[17]/SCD`` in both modes. The offset scales as planned: in ``rel2`` the
        signature read clocks were 0.32 to 0.64 ns ahead at ff against 0.81 to 1.66 ns at ss

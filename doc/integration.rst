@@ -111,17 +111,17 @@ clock pin.
      - at tt
      - at ff
    * - ``clk``
-     - 4.312 ns
-     - 2.447 ns
-     - 1.620 ns
+     - 4.328 ns
+     - 2.449 ns
+     - 1.626 ns
    * - ``ring_clk``
-     - 4.579 ns
-     - 2.499 ns
-     - 1.631 ns
+     - 4.588 ns
+     - 2.498 ns
+     - 1.629 ns
 
-The figures come from the views of the release run of A0 (``rel6``, run ``views_rel6``). A1's views of
-the same run give the same figures within 0.005 ns (``clk`` 4.314, 2.448 and 1.621 ns; ``ring_clk``
-4.584, 2.501 and 1.632 ns). They are the mean arrival of
+The figures come from the views of the release run of A0 (``rel7``, run ``views_rel7``). A1's views of
+the same run give the same figures within 0.005 ns (``clk`` 4.323, 2.447 and 1.625 ns; ``ring_clk``
+4.592, 2.500 and 1.630 ns). They are the mean arrival of
 each clock at its registers, from an ideal edge at the port with extracted parasitics, one corner a
 session. ``make views`` writes them to
 ``clock_insertion_CORNER.txt`` beside the views, and they also lie inside the Liberty models' arcs.

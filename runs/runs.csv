@@ -67,3 +67,14 @@ own_rel6,bc796d9,own checks on rel6's A0,,,,,,,,scan sim 8 chains PASS; reset xs
 views_rel6,f0919cf,hand-off views of A0 and A1,,,,,,,,make views built (GDS LEF Liberty and SPEF at ss tt ff netlist SDC of both modes; one corner a session); clk insertion 4.312/2.447/1.620 ns and ring_clk 4.579/2.499/1.631 ns at ss/tt/ff on A0
 ci_f091,f0919cf (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 828 s
 ci_647f,647f623 (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 794 s
+rel7_eco2,9f18b7d (machine replaced; build folder empty),A0 from synthesis through the second routed repair pass with the routed macro clock step (8 threads),0.229,0.000,0.079 (ff),0,0 router violations,59546,759496,stages through global route equal rel6's; macro clock worst share 1.09 to 0.37 (pass 1) and 0.87 to 0.35 (pass 2); first try stopped on DRT-0222 (tap chain buffers left without load) and second on DRT-1231 with no legal place (fixed in 0053169 and 9f18b7d); 12 slew pins on net7718 at 9_finish
+signoff_rel7_try1,0053169 (database of rel7_eco2),A0 sign-off (not recorded; stopped after lvs),0.229,,0.079,,,,,electrical FAIL: 12 pins over 1.5 ns on net7718 (output7718/A 1.579 ns); all else through lvs passed
+rel7_eco3a,0053169's parent with an uncommitted first 8_eco3,final targeted ECO first version (register raise),0.242,0.000,0.015 (ff),,0 router violations,59556,759533,raised u_checker.near_sig_a[16]_reg and spares one tree level: hold +0.015 ns at ff and 5 slew pins 1.66 ns on clknet_7_43; discarded before sign-off
+rel7_eco3_80um,0053169,final targeted ECO: net split and spares within 80 um,0.229,0.000,0.079 (ff),,0 router violations,59547,759511,no leaf within 80 um for the late spares; own clock check FAIL at ss on spare_x1_y17_dff (+0.502 ns); its sign-off and A1 were stopped
+rel7_eco3b,2673f6a,final targeted ECO with the spare moved within 300 um,0.229,0.000,0.079 (ff),,0 router violations,59547,759511,own clock check PASS at ss and ff; sign-off routing FAIL (short of clknet_leaf_378's old wire at spare_x1_y17_dff/CLK on li1 and met1); sign-off stopped after routing
+rel7,afca1de (make finish reruns nothing at the commit of this row),A0 final: 8_eco3 with the moved spare's old leaf routed again,0.229,0.000,0.079 (ff),0,0 router violations,59547,759511,net7718 split; spare_x1_y17_dff to clknet_leaf_379; 0 slew 0 capacitance; place 6 min cts 5 grt 3 drt 34 eco 30 eco2 11 eco3 5 finish 2
+signoff_rel7,afca1de,A0 sign-off (recorded),0.229,0.000,0.079,,0,41384 synth / 59547 placed,759511,SIGNOFF PASS: 29 passed; power 146.56 mW
+a1_rel7,afca1de,A1 ECO on rel7's A0,0.229,0.000,,,0 router violations,59547 placed (no cell added),759511,spares 2 and 27; 1 antenna net after route 1 and 0 after route 2; li1 0 changes left (2 pads restored); one route session; 10 min
+signoff_a1_rel7,afca1de,A1 sign-off (recorded),0.229,0.000,0.083,,0,41554 synth / 59547 placed,759511,SIGNOFF PASS: 30 passed incl. equiv frozen drc lvs slack electrical; power 146.70 mW
+own_rel7,afca1de,own checks on rel7's A0,,,,,,,,scan sim 8 chains PASS; reset xsim 884 PASS; floorplan PASS (378 windows 414 islands 3.27% 48.2%); clock check PASS at ss (latest register +0.491 ns spread 0.978; macro pins within 0.09 ns of offsets) and ff; spare count PASS (2 and 27); layout XOR empty on 32 layers; every self-test fails on its bad input
+views_rel7,afca1de,hand-off views of A0 and A1,,,,,,,,make views built both (one corner a session); clk 4.328/2.449/1.626 ns and ring_clk 4.588/2.498/1.629 ns at ss/tt/ff on A0
