@@ -78,3 +78,4 @@ a1_rel7,afca1de,A1 ECO on rel7's A0,0.229,0.000,,,0 router violations,59547 plac
 signoff_a1_rel7,afca1de,A1 sign-off (recorded),0.229,0.000,0.083,,0,41554 synth / 59547 placed,759511,SIGNOFF PASS: 30 passed incl. equiv frozen drc lvs slack electrical; power 146.70 mW
 own_rel7,afca1de,own checks on rel7's A0,,,,,,,,scan sim 8 chains PASS; reset xsim 884 PASS; floorplan PASS (378 windows 414 islands 3.27% 48.2%); clock check PASS at ss (latest register +0.491 ns spread 0.978; macro pins within 0.09 ns of offsets) and ff; spare count PASS (2 and 27); layout XOR empty on 32 layers; every self-test fails on its bad input
 views_rel7,afca1de,hand-off views of A0 and A1,,,,,,,,make views built both (one corner a session); clk 4.328/2.449/1.626 ns and ring_clk 4.588/2.498/1.629 ns at ss/tt/ff on A0
+ci_eb98,eb98b0c (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 938 s
