@@ -28,22 +28,22 @@ flow: finish
 # Stage stamps, as for the stages before
 $(BUILD)/stamps/5_scan: flow/5_scan.tcl $(BACKEND_COMMON) $(BUILD)/4_place.odb FORCE
 	$(call stamp)
-$(BUILD)/stamps/6_cts: flow/6_cts.tcl $(BACKEND_COMMON) $(BUILD)/5_scan.odb FORCE
+$(BUILD)/stamps/6_cts: flow/6_cts.tcl flow/macro_clock_limits.tcl constraints/shift.sdc $(BACKEND_COMMON) $(BUILD)/5_scan.odb FORCE
 	$(call stamp)
 $(BUILD)/stamps/7_grt: flow/7_grt.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(SRAM_ANTENNA_LEF) \
     $(BUILD)/6_cts.odb FORCE
 	$(call stamp)
 $(BUILD)/stamps/8_drt: flow/8_drt.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/7_grt.odb FORCE
 	$(call stamp)
-$(BUILD)/stamps/8_eco: flow/8_eco.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl \
-    flow/macro_clock.tcl $(BUILD)/8_drt.odb FORCE
+$(BUILD)/stamps/8_eco: flow/8_eco.tcl constraints/shift.sdc $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl \
+    flow/macro_clock.tcl flow/macro_clock_limits.tcl $(BUILD)/8_drt.odb FORCE
 	$(call stamp)
-$(BUILD)/stamps/8_eco2: flow/8_eco2.tcl flow/8_eco.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl \
-    flow/macro_clock.tcl $(BUILD)/8_eco.odb $(BUILD)/8_eco_slow.spef $(BUILD)/8_eco_fast.spef FORCE
+$(BUILD)/stamps/8_eco2: flow/8_eco2.tcl flow/8_eco.tcl constraints/shift.sdc $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl \
+    flow/macro_clock.tcl flow/macro_clock_limits.tcl $(BUILD)/8_eco.odb $(BUILD)/8_eco_slow.spef $(BUILD)/8_eco_fast.spef FORCE
 	$(call stamp)
 $(BUILD)/stamps/8_eco2_extract: flow/extract.tcl $(BACKEND_COMMON) flow/routed_repair.tcl $(BUILD)/8_eco2.odb FORCE
 	$(call stamp)
-$(BUILD)/stamps/8_eco3: flow/8_eco3.tcl flow/macro_clock.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl \
+$(BUILD)/stamps/8_eco3: flow/8_eco3.tcl flow/macro_clock.tcl flow/macro_clock_limits.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl \
     flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl $(BUILD)/8_eco2.odb $(BUILD)/8_eco2_slow.spef \
     $(BUILD)/8_eco2_fast.spef FORCE
 	$(call stamp)
@@ -147,12 +147,21 @@ clock-check: $(CHECK_INPUTS)
 	    grep -E '^(pass|FAIL|figure|clock check|clock +corner|[a-z_]+clk +(slow|fast))' $$log; \
 	done; test $$failed -eq 0
 
-# Show it failing with a macro clock pin moved to the root
+# Show it failing with a macro clock pin moved to the root, with one pin
+# late past its tolerance, and with one falling edge alone late past its
+# limit, the last two on the extracted routes
 clock-check-selftest: $(CHECK_INPUTS)
 	@mkdir -p $(LOGS)
 	! CHECK_ODB=$(FINAL).odb CHECK_CORNER=slow CHECK_MUTATE=macro_on_root \
 	    $(CHECK_CLOCKS) > $(LOGS)/clock_check_selftest.log 2>&1
 	grep -E '^FAIL .*macro pin' $(LOGS)/clock_check_selftest.log
+	! CHECK_ODB=$(FINAL).odb CHECK_SPEF=$(FINAL)_slow.spef CHECK_CORNER=slow CHECK_MUTATE=macro_late \
+	    $(CHECK_CLOCKS) > $(LOGS)/clock_check_selftest_late.log 2>&1
+	grep -E '^FAIL .*macro pin .* rising edge .* off by \+' $(LOGS)/clock_check_selftest_late.log
+	! CHECK_ODB=$(FINAL).odb CHECK_SPEF=$(FINAL)_slow.spef CHECK_CORNER=slow CHECK_MUTATE=macro_fall_late \
+	    $(CHECK_CLOCKS) > $(LOGS)/clock_check_selftest_fall.log 2>&1
+	grep -E '^FAIL .*macro pin .* falling edge' $(LOGS)/clock_check_selftest_fall.log
+	! grep -E '^FAIL .*rising edge' $(LOGS)/clock_check_selftest_fall.log
 
 own-checks-selftest: scan-sim-selftest reset-xsim-selftest check-final-floorplan-selftest clock-check-selftest
 
