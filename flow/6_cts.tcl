@@ -317,7 +317,7 @@ proc buffer_sinks {net iterms label} {
     dict for {key members} $clusters {
         set xs [lmap iterm $members {lindex [$iterm getAvgXY] 1}]
         set ys [lmap iterm $members {lindex [$iterm getAvgXY] 2}]
-        set name [$net getName]${label}_$key
+        set name [regsub -all {[^A-Za-z0-9_]+} [$net getName] _]${label}_$key
         set buffer [add_cell ${name}_buffer sky130_fd_sc_hd__clkbuf_4 \
             [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
         set leaf [odb::dbNet_create $::block $name]
@@ -383,6 +383,74 @@ foreach net [dict get [walk_tree [$block findNet clk_buffered]] leaves] {
 puts "cts: $stray_buffers buffers for stray sinks of the core tree"
 
 mark "leaves split"
+
+# Keep every clock pin within reach of its driver. The tree stage times
+# clock wires on met3, but leaf nets route on met1 and met2, whose
+# resistance is five times higher: on rel7 the mask log's gated leaf
+# buffers stood 360 to 410 um from their registers, whose clock slew came
+# to 147.5 ps at tt against the 150 ps limit, and two clock gates hung on
+# a tree wire 790 um long came to 207 ps. On rel7 every clock pin within
+# 200 um of its driver stayed under 110 ps at tt. A leaf buffer with a
+# pin over 120 um away moves to its pins' median point, and the pins of
+# any net still over 200 um away get a buffer of their own near them.
+set move_span [expr {round(120 * $dbu)}]
+set buffer_span [expr {round(200 * $dbu)}]
+proc clock_pin_loads {net} {
+    lmap iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[is_clock_buffer $inst] || [string match clkload* [$inst getName]]} {
+            continue
+        }
+        set iterm
+    }
+}
+proc median {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+proc far_pins {net span} {
+    set place [driver_point $net]
+    lmap iterm [clock_pin_loads $net] {
+        if {[distance $place [lrange [$iterm getAvgXY] 1 2]] <= $span} {
+            continue
+        }
+        set iterm
+    }
+}
+set clock_nets {}
+foreach root_name {clk_buffered ring_clk_buffered} {
+    set tree [walk_tree [$block findNet $root_name]]
+    lappend clock_nets {*}[dict get $tree nets]
+    foreach gate [dict get $tree gates] {
+        lappend clock_nets {*}[dict get [walk_tree [[[$gate getInst] findITerm GCLK] getNet]] nets]
+    }
+}
+set moved_drivers 0
+set near_buffers 0
+foreach net [lsort -unique $clock_nets] {
+    if {[llength [far_pins $net $move_span]] == 0} {
+        continue
+    }
+    set driver [[driver_of $net] getInst]
+    set pins [clock_pin_loads $net]
+    set others [lmap iterm [loads_of $net] {
+        if {[string match clkload* [[$iterm getInst] getName]] || $iterm in $pins} {continue} else {set iterm}
+    }]
+    if {[is_clock_buffer $driver] && [llength $others] == 0} {
+        set x [median [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]]
+        set y [median [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]]
+        $driver setLocation [expr {round($x)}] [expr {round($y)}]
+        incr moved_drivers
+    }
+    set far [far_pins $net $buffer_span]
+    if {[llength $far] > 0} {
+        incr near_buffers [buffer_sinks $net $far _near]
+    }
+}
+retime
+puts "cts: $moved_drivers clock buffers moved to their pins, $near_buffers buffers for far clock pins"
+
+mark "clock pins near their drivers"
 
 # Trim the core tree's early stragglers. After the branches are
 # balanced, a gated branch or a single leaf can still come 0.5 ns early of
@@ -541,7 +609,7 @@ mark "ring tree delayed"
 # macros' reads and writes are both tight, so they stay at the mean. Each
 # pin gets a buffer of its own next to it, fed from the tree net whose
 # arrival fits, and is moved once more by the error measured on it.
-set macro_offsets {u_sig_* 1.0e-9 u_list* 0.0}
+source $flow_dir/macro_clock_limits.tcl
 set macro_tolerance 0.1e-9
 set buffer_delay 0.35e-9
 retime
@@ -553,8 +621,9 @@ foreach item $macro_clock_pins {
     lassign $item iterm root_name
     set inst [$iterm getInst]
     set offset ""
-    foreach {pattern value} $macro_offsets {
-        if {[string match $pattern [$inst getName]] && $offset eq ""} {
+    foreach row [dict get $macro_clock_limits slow] {
+        lassign $row pattern pin value
+        if {[string match $pattern [$inst getName]] && $pin eq [[$iterm getMTerm] getName] && $offset eq ""} {
             set offset $value
         }
     }
@@ -713,7 +782,10 @@ dict for {name value} [corner_slack] {
 mark "shift hold repair"
 
 # Read the functional SDC back. The shift SDC holds the resets by case
-# analysis, which the functional one doesn't undo.
+# analysis and sets the skew between the clocks, which the functional one
+# doesn't undo.
+unset_clock_uncertainty -setup -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+unset_clock_uncertainty -setup -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 unset_case_analysis [get_ports {rst_n ring_rst_n}]
 read_flow_constraints
 

@@ -51,9 +51,11 @@ mark "parasitics"
 est::set_parasitics_src placement
 set places [instance_places]
 
-# Bring the macro clock pins to the specification's offsets on the
+# Bring the core tree's leaves within reach of the register mean, and
+# then the macro clock pins to the specification's offsets, on the
 # extracted routes (flow/macro_clock.tcl), ahead of the repairs, so that
-# these time the macros as they are then clocked
+# these time the registers and macros as they are then clocked
+set figures [dict merge $figures [balance_register_leaves $eco_pass]]
 set figures [dict merge $figures [retap_macro_clocks $eco_pass]]
 
 mark "macro clock pins"
@@ -153,6 +155,29 @@ set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd
 set_dont_use $plain_buffers
 unset_dont_use $delay_cells
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$timing_moves
+
+# Repair hold in scan shift as well. Its SDC times the crossings with the
+# specification's 1.5 ns between the two clock pins, which the functional
+# SDC leaves without a hold check, and otherwise only the tree stage
+# repairs them, on placement estimates. The functional bounds on the
+# crossings stay, so that the delay cells keep within them.
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+set_propagated_clock [all_clocks]
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$timing_moves
+dict for {name value} [corner_slack] {
+    dict set figures estimated_shift_$name $value
+}
+
+# Read the functional SDC back, without the shift SDC's skew between the
+# clocks and its held resets
+unset_clock_uncertainty -setup -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+unset_clock_uncertainty -setup -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+unset_case_analysis [get_ports {rst_n ring_rst_n}]
+read_flow_constraints
+
 unset_dont_use $plain_buffers
 set_dont_use $dont_use_cells
 report_paths ${eco_stage}_repair
@@ -235,6 +260,29 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50 
 set_dont_use $plain_buffers
 unset_dont_use $delay_cells
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$timing_moves
+
+# Repair hold in scan shift as well. Its SDC times the crossings with the
+# specification's 1.5 ns between the two clock pins, which the functional
+# SDC leaves without a hold check, and otherwise only the tree stage
+# repairs them, on placement estimates. The functional bounds on the
+# crossings stay, so that the delay cells keep within them.
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+set_propagated_clock [all_clocks]
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$timing_moves
+dict for {name value} [corner_slack] {
+    dict set figures estimated_shift_$name $value
+}
+
+# Read the functional SDC back, without the shift SDC's skew between the
+# clocks and its held resets
+unset_clock_uncertainty -setup -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+unset_clock_uncertainty -setup -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+unset_case_analysis [get_ports {rst_n ring_rst_n}]
+read_flow_constraints
+
 unset_dont_use $plain_buffers
 set_dont_use $dont_use_cells
 dict set figures second_legalization_max_move_um [legalize_changed $places]
@@ -250,9 +298,10 @@ mark "legalization"
 # repair_timing, it stops on a removed buffer (GRT-0703), and it would
 # route only the nets that legalization moved.
 incr unrouted [unroute_changed $places]
-puts "eco: $unrouted nets unrouted"
+puts "eco: $unrouted nets unrouted, $::left_nets_unrouted of them only because a pin left them"
 route_unrouted_nets
 dict set figures unrouted_nets $unrouted
+dict set figures left_nets_unrouted $::left_nets_unrouted
 
 mark "global route"
 

@@ -231,8 +231,10 @@ dict for {name value} [dict merge [corner_slack] [electrical_figures]] {
 
 # Route the changed nets globally; make routes them in detail
 set unrouted [unroute_changed $places]
+puts "eco: $unrouted nets unrouted, $::left_nets_unrouted of them only because a pin left them"
 route_unrouted_nets
 dict set figures unrouted_nets $unrouted
+dict set figures left_nets_unrouted $::left_nets_unrouted
 write_figures ${eco_stage}_repair $figures
 write_stage ${eco_stage}_route
 

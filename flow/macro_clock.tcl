@@ -11,14 +11,12 @@
 # own buffer, one at a time, while that brings the pin nearer its offset.
 # The repairs after it then see the clock as the macro gets it.
 #
-# The offsets and tolerances are the specification's (Clock structure,
-# macro clock offset), the same as the own clock check holds.
+# The offsets and tolerances are the specification's (Clock trees, macro
+# clock tolerances), derived from the budgets of each pin's paths, the
+# same as the own clock check holds.
 
-set macro_clock_offsets {
-    slow {u_sig_* 1.0e-9 u_list* 0.0}
-    fast {u_sig_* 0.4e-9 u_list* 0.0}
-}
-set macro_clock_tolerances {slow 0.25e-9 fast 0.15e-9}
+source [file join [file dirname [info script]] macro_clock_limits.tcl]
+
 # A pin is moved only when it uses more than this share of its tolerance
 # at a corner, and then towards the middle of both
 set macro_clock_share 0.4
@@ -93,21 +91,25 @@ proc macro_clock_iterms {} {
     return $iterms
 }
 
+# A pin's row of limits at a scene: offset, early and late tolerance,
+# and the falling edge's limit
+proc macro_clock_row {iterm scene} {
+    foreach row [dict get $::macro_clock_limits $scene] {
+        lassign $row pattern pin offset early late fall
+        if {[string match $pattern [[$iterm getInst] getName]] && $pin eq [[$iterm getMTerm] getName]} {
+            return [lrange $row 2 end]
+        }
+    }
+    error "macro clock: no limits for [iterm_name $iterm] at $scene"
+}
+
 # The pin's offset from the register mean at each scene, against the
-# wanted one, as a share of the tolerance; the cost is the larger share
+# wanted one
 proc macro_clock_errors {iterm means} {
     set pin [get_pins [iterm_name $iterm]]
     set errors [dict create]
     foreach scene {slow fast} {
-        set wanted ""
-        foreach {pattern early} [dict get $::macro_clock_offsets $scene] {
-            if {$wanted eq "" && [string match $pattern [[$iterm getInst] getName]]} {
-                set wanted [expr {-$early}]
-            }
-        }
-        if {$wanted eq ""} {
-            error "macro clock: no offset for [iterm_name $iterm]"
-        }
+        set wanted [expr {-[lindex [macro_clock_row $iterm $scene] 0]}]
         set time [scene_clock_arrival $pin $::macro_clock_name $scene]
         if {$time eq ""} {
             error "macro clock: no clock arrival at [iterm_name $iterm] at $scene"
@@ -116,10 +118,22 @@ proc macro_clock_errors {iterm means} {
     }
     return $errors
 }
-proc macro_clock_cost {errors} {
-    set cost 0.0
+
+# Each scene's error as a share of the tolerance on its side, negative
+# when early; the cost is the largest share
+proc macro_clock_shares {iterm errors} {
+    set shares [dict create]
     foreach scene {slow fast} {
-        set cost [expr {max($cost, abs([dict get $errors $scene]) / [dict get $::macro_clock_tolerances $scene])}]
+        lassign [macro_clock_row $iterm $scene] offset early late
+        set error [dict get $errors $scene]
+        dict set shares $scene [expr {$error < 0.0 ? $error / $early : $error / $late}]
+    }
+    return $shares
+}
+proc macro_clock_cost {iterm errors} {
+    set cost 0.0
+    dict for {scene share} [macro_clock_shares $iterm $errors] {
+        set cost [expr {max($cost, abs($share))}]
     }
     return $cost
 }
@@ -138,7 +152,7 @@ proc add_macro_clock_delay {buffer label} {
     set input [$buffer findITerm A]
     set source [$input getNet]
     lassign [lrange [$input getAvgXY] 1 2] x y
-    set name [$buffer getName]_$label
+    set name [regsub -all {[^A-Za-z0-9_]+} [$buffer getName] _]_$label
     set delay [add_cell $name $::macro_clock_master $x $y]
     set feed [odb::dbNet_create $::block ${name}_net]
     $feed setSigType CLOCK
@@ -263,7 +277,7 @@ proc macro_clock_walk {iterm buffer means early errors cost label} {
         }
         sta::worst_slack_cmd max
         set trial [macro_clock_errors $iterm $means]
-        set trial_cost [macro_clock_cost $trial]
+        set trial_cost [macro_clock_cost $iterm $trial]
         if {$trial_cost >= $cost} {
             {*}$undo
             sta::worst_slack_cmd max
@@ -291,11 +305,11 @@ proc retap_macro_clocks {pass} {
     foreach iterm [macro_clock_iterms] {
         set buffer [macro_clock_buffer $iterm]
         set errors [macro_clock_errors $iterm $means]
-        set cost [macro_clock_cost $errors]
+        set cost [macro_clock_cost $iterm $errors]
         set before $errors
         set worst_before [expr {max($worst_before, $cost)}]
-        set early [expr {[dict get $errors slow] / [dict get $::macro_clock_tolerances slow]
-            + [dict get $errors fast] / [dict get $::macro_clock_tolerances fast] < 0.0}]
+        set shares [macro_clock_shares $iterm $errors]
+        set early [expr {[dict get $shares slow] + [dict get $shares fast] < 0.0}]
         lassign [macro_clock_walk $iterm $buffer $means $early $errors $cost retap${pass}] errors cost steps
         set how [expr {$steps == 0 ? "left" : "$steps [expr {$early ? "delay buffers added" : "delay buffers taken away"}]"}]
 
@@ -309,7 +323,7 @@ proc retap_macro_clocks {pass} {
             } else {
                 sta::worst_slack_cmd max
                 set raised [macro_clock_errors $iterm $means]
-                lassign [macro_clock_walk $iterm $buffer $means 1 $raised [macro_clock_cost $raised] \
+                lassign [macro_clock_walk $iterm $buffer $means 1 $raised [macro_clock_cost $iterm $raised] \
                     retap${pass}_raised] raised_errors raised_cost raised_steps
                 if {$raised_cost < $cost} {
                     set errors $raised_errors
@@ -342,11 +356,255 @@ proc retap_macro_clocks {pass} {
     sta::worst_slack_cmd max
     foreach iterm [macro_clock_iterms] {
         set errors [macro_clock_errors $iterm $means]
-        set worst_after [expr {max($worst_after, [macro_clock_cost $errors])}]
+        set worst_after [expr {max($worst_after, [macro_clock_cost $iterm $errors])}]
         puts [format "macro clock: %s ends %+.3f / %+.3f ns from its offset at slow / fast" [iterm_name $iterm] \
             [expr {[dict get $errors slow] * 1e9}] [expr {[dict get $errors fast] * 1e9}]]
     }
     return [dict create macro_clock_pins_moved $moved macro_clock_steps $taken \
         macro_clock_worst_share_before [format %.2f $worst_before] \
         macro_clock_worst_share_after [format %.2f $worst_after]]
+}
+
+# Register leaves against the routed tree
+#
+# The tree stage balances the leaves on placement estimates and delays
+# early ones, but leaves late ones as they are. On rel7's routes the
+# leaves at the bottom of the middle column came up to 0.49 ns early of
+# the register mean at ss, and the top-left leaves up to 0.48 ns late,
+# against the own clock check's window of 0.5 ns. Each routed repair pass
+# measures every leaf of the core tree on the extracted routes. A leaf
+# more than 0.25 ns early at ss gets delay buffers ahead of its leaf
+# buffer, enough to bring it to 0.15 ns early. A late one is hung one
+# tree level higher, with delay buffers after it while they bring it
+# nearer the mean, and is kept there only if that brings it nearer.
+set leaf_limit 0.25e-9
+set leaf_aim 0.15e-9
+set leaf_step 0.15e-9
+
+# Leaf buffers of the core tree, each with its register clock pins. Nets
+# of macro clock pins and of the ring clock are left out.
+proc register_leaves {} {
+    set leaves {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {__clkbuf_\d+$} [master_of [$driver getInst]]]} {
+            continue
+        }
+        set pins {}
+        set macro 0
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set macro 1
+            } elseif {![regexp {__(clkbuf|s?dlclkp|clkinv|inv)_} [master_of $inst]] &&
+                    [[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
+                lappend pins $iterm
+            }
+        }
+        if {!$macro && [llength $pins] > 0} {
+            lappend leaves [list [$driver getInst] $pins]
+        }
+    }
+    return $leaves
+}
+
+# A leaf's mean offset from the register mean at each scene, or nothing
+# for a leaf of another clock
+proc leaf_errors {pins means} {
+    set errors [dict create]
+    foreach scene {slow fast} {
+        set total 0.0
+        foreach iterm $pins {
+            set time [scene_clock_arrival [get_pins [iterm_name $iterm]] $::macro_clock_name $scene]
+            if {$time eq ""} {
+                return ""
+            }
+            set total [expr {$total + $time}]
+        }
+        dict set errors $scene [expr {$total / [llength $pins] - [dict get $means $scene]}]
+    }
+    return $errors
+}
+
+# Take away a delay buffer that this step put ahead of a leaf buffer
+proc remove_leaf_delay {buffer} {
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set driver [driver_of $feed]
+    if {$driver eq "" || [llength [loads_of $feed]] != 1 ||
+            ![regexp {_leaf\d+(_raised)?_\d+$} [[$driver getInst] getName]]} {
+        return 0
+    }
+    set delay [$driver getInst]
+    reconnect_input $input [[$delay findITerm A] getNet]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $feed
+    return 1
+}
+
+# Hang a leaf buffer on the input net of the clock buffer that drives it.
+# A buffer left driving nothing goes, with its net. Returns the step that
+# undoes it, or nothing where no clock buffer drives the leaf. A clock
+# gate is never passed, so the leaf stays gated.
+proc raise_leaf {buffer} {
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {__clkbuf_\d+$} [master_of [$driver getInst]]]} {
+        return ""
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL" || [driver_of $above] eq ""} {
+        return ""
+    }
+    reconnect_input $input $above
+    if {[llength [loads_of $net]] > 0} {
+        return [list reconnect_input $input $net]
+    }
+    set inst [$driver getInst]
+    set undo [list restore_clock_buffer [$inst getName] [master_of $inst] {*}[$inst getLocation] \
+        $above [$net getName] $input]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return $undo
+}
+
+# Earliest and latest register of the core clock at each scene, from the
+# mean
+proc register_window {means} {
+    set window [dict create]
+    foreach scene {slow fast} {
+        set early 0.0
+        set late 0.0
+        foreach pin [all_registers -clock_pins] {
+            if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+                continue
+            }
+            set time [scene_clock_arrival $pin $::macro_clock_name $scene]
+            if {$time eq ""} {
+                continue
+            }
+            set offset [expr {$time - [dict get $means $scene]}]
+            set early [expr {min($early, $offset)}]
+            set late [expr {max($late, $offset)}]
+        }
+        dict set window $scene [list $early $late]
+    }
+    return $window
+}
+proc window_text {window} {
+    set words {}
+    foreach scene {slow fast} {
+        lassign [dict get $window $scene] early late
+        lappend words [format "%s %+.3f to %+.3f ns" $scene [expr {$early * 1e9}] [expr {$late * 1e9}]]
+    }
+    join $words ", "
+}
+
+# Worst slew at a register or clock gate clock pin, over both scenes
+proc worst_clock_pin_slew {} {
+    set worst 0.0
+    set where ""
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set where [get_full_name $pin]
+        }
+    }
+    list $worst $where
+}
+
+# Bring each core leaf within the limit of the register mean at ss.
+# Returns the figures.
+proc balance_register_leaves {pass} {
+    sta::worst_slack_cmd max
+    set means [register_clock_means $::macro_clock_name]
+    set before [register_window $means]
+    puts "leaves: registers from the mean before the step: [window_text $before]"
+    set delayed 0
+    set delay_buffers 0
+    set late {}
+    foreach leaf [register_leaves] {
+        lassign $leaf buffer pins
+        set errors [leaf_errors $pins $means]
+        if {$errors eq ""} {
+            continue
+        }
+        set error [dict get $errors slow]
+        if {$error < -$::leaf_limit} {
+            set count [expr {min($::macro_clock_chain_limit, int(ceil((-$error - $::leaf_aim) / $::leaf_step)))}]
+            for {set index 0} {$index < $count} {incr index} {
+                add_macro_clock_delay $buffer leaf${pass}_$index
+            }
+            incr delayed
+            incr delay_buffers $count
+        } elseif {$error > $::leaf_limit} {
+            lappend late $leaf
+        }
+    }
+    sta::worst_slack_cmd max
+
+    # Late leaves one at a time, since a raise changes the level above
+    set raised 0
+    foreach leaf $late {
+        lassign $leaf buffer pins
+        set errors [leaf_errors $pins $means]
+        set error [dict get $errors slow]
+        set undo [raise_leaf $buffer]
+        if {$undo eq ""} {
+            puts "leaves: [$buffer getName] is [format %+.3f [expr {$error * 1e9}]] ns late, and can't go higher"
+            continue
+        }
+        sta::worst_slack_cmd max
+        set trial [dict get [leaf_errors $pins $means] slow]
+        set steps 0
+        while {$trial < 0.0 && $steps < $::macro_clock_chain_limit} {
+            add_macro_clock_delay $buffer leaf${pass}_raised_$steps
+            sta::worst_slack_cmd max
+            set next [dict get [leaf_errors $pins $means] slow]
+            if {abs($next) >= abs($trial)} {
+                remove_leaf_delay $buffer
+                sta::worst_slack_cmd max
+                break
+            }
+            set trial $next
+            incr steps
+        }
+        if {abs($trial) < abs($error)} {
+            incr raised
+            incr delay_buffers $steps
+            puts [format "leaves: %s raised one level with %d delay buffers, %+.3f to %+.3f ns at slow" \
+                [$buffer getName] $steps [expr {$error * 1e9}] [expr {$trial * 1e9}]]
+        } else {
+            for {set index 0} {$index < $steps} {incr index} {
+                remove_leaf_delay $buffer
+            }
+            {*}$undo
+            sta::worst_slack_cmd max
+            puts [format "leaves: %s left at %+.3f ns (one level higher %+.3f ns)" \
+                [$buffer getName] [expr {$error * 1e9}] [expr {$trial * 1e9}]]
+        }
+    }
+    check_clock_loads
+    sta::worst_slack_cmd max
+    set after_means [register_clock_means $::macro_clock_name]
+    set after [register_window $after_means]
+    puts "leaves: $delayed early leaves delayed, $raised late leaves raised, $delay_buffers delay buffers"
+    puts "leaves: registers from the mean after the step: [window_text $after]"
+    lassign [worst_clock_pin_slew] slew pin
+    puts [format "leaves: worst clock pin slew %.1f ps at %s" [expr {$slew * 1e3}] $pin]
+    set figures [dict create leaves_delayed $delayed leaves_raised $raised leaf_delay_buffers $delay_buffers \
+        worst_clock_pin_slew_ps [format %.1f [expr {$slew * 1e3}]]]
+    foreach {label window} [list before $before after $after] {
+        foreach scene {slow fast} {
+            lassign [dict get $window $scene] early late
+            dict set figures register_window_${label}_${scene}_ns \
+                [format "%.3f %.3f" [expr {$early * 1e9}] [expr {$late * 1e9}]]
+        }
+    }
+    return $figures
 }

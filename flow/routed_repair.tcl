@@ -98,14 +98,19 @@ proc instance_state {inst} {
 }
 
 # Remove the wires of every signal net on an instance that moved, changed
-# its master or its nets, or is new since the places were taken. The
+# its master or its nets, or is new since the places were taken, and of
+# every net that such an instance, or a removed one, was on before. The
 # router keeps a wire that no longer reaches its pin and then stops with
-# DRT-1231, and it leaves a new pin on a routed net unconnected.
+# DRT-1231, and it leaves a new pin on a routed net unconnected. A net
+# that a pin has left keeps a wire to where the pin was: on rel7 the
+# final ECO's sign-off found a short from such a clock wire.
 proc unroute_changed {places} {
     set nets [dict create]
+    set left [dict create]
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {[dict exists $places $name] && [dict get $places $name] eq [instance_state $inst]} {
+        set state [instance_state $inst]
+        if {[dict exists $places $name] && [dict get $places $name] eq $state} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -113,6 +118,30 @@ proc unroute_changed {places} {
             if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
                 dict set nets [$net getName] $net
             }
+        }
+        if {[dict exists $places $name]} {
+            foreach net_name [state_nets [dict get $places $name]] {
+                if {$net_name ni [state_nets $state]} {
+                    dict set left $net_name 1
+                }
+            }
+        }
+    }
+    dict for {name state} $places {
+        if {[$::block findInst $name] eq "NULL"} {
+            foreach net_name [state_nets $state] {
+                dict set left $net_name 1
+            }
+        }
+    }
+    set left_routed 0
+    foreach net_name [dict keys $left] {
+        set net [$::block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            if {![dict exists $nets $net_name] && [$net getWire] ne "NULL"} {
+                incr left_routed
+            }
+            dict set nets $net_name $net
         }
     }
     set unrouted 0
@@ -123,7 +152,20 @@ proc unroute_changed {places} {
             incr unrouted
         }
     }
+    puts "unroute: $unrouted nets unrouted, $left_routed of them only because a pin left them"
+    set ::left_nets_unrouted [expr {$::left_nets_unrouted + $left_routed}]
     return $unrouted
+}
+set left_nets_unrouted 0
+
+# Net names of an instance's recorded state, after place, orientation
+# and master
+proc state_nets {state} {
+    set names {}
+    foreach {pin net_name} [lrange $state 4 end] {
+        lappend names $net_name
+    }
+    return $names
 }
 
 # Route globally the nets without wires, with the layer settings of the
