@@ -12,10 +12,33 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_clock_uncertainty -setup 1.5 [get_clocks ring_clk]
 set_clock_uncertainty -hold 1.5 [get_clocks ring_clk]
 
+# Skew between the clock pins
+# The chip may bring either clock pin up to 1.5 ns ahead of the other, the specification's bound in
+# shift, so each crossing takes that bound in place of its capturing clock's own uncertainty.
+# Ring to core, setup
+set_clock_uncertainty -setup 1.5 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Ring to core, hold
+set_clock_uncertainty -hold 1.5 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Core to ring, setup
+set_clock_uncertainty -setup 1.5 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Core to ring, hold
+set_clock_uncertainty -hold 1.5 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
 # Test controls held on
 # The tester holds scan mode and scan enable at 1 for the whole shift.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# Functional captures across the clocks
+# With scan_en at 1 every register but the spares loads its scan input, a spare's D is tied, and every clock
+# gate passes its clock, so no D or GATE pin captures in shift. The cells' checks on D and GATE hold whatever
+# the scan enable, so the functional crossings come off the hold check in shift. Delay for the 1.5 ns skew on
+# them would not fit within their functional 12.307 ns bound. Scan paths, lockup latches and ports keep it.
+set core_captures [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name==D"]
+set ring_captures [get_pins -of_objects [all_registers -clock ring_clk -edge_triggered] -filter "lib_pin_name==D"]
+set gate_enables [get_pins -of_objects [get_cells *u_icg] -filter "lib_pin_name==GATE"]
+set_false_path -hold -from [get_clocks ring_clk] -to [concat $core_captures $gate_enables]
+set_false_path -hold -from [get_clocks core_clk] -to [concat $ring_captures $gate_enables]
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]

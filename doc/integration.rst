@@ -126,6 +126,24 @@ each clock at its registers, from an ideal edge at the port with extracted paras
 session. ``make views`` writes them to
 ``clock_insertion_CORNER.txt`` beside the views, and they also lie inside the Liberty models' arcs.
 
+Scan shift
+----------
+
+In scan shift the two clocks are timed as one clock, because the tester drives both from one source.
+Their rising edges must reach the block's ``clk`` and ``ring_clk`` pins within 1.5 ns of each other
+at every corner, and either pin may lead. The bound takes in the skew between the chip's two clock
+trees, the skew between the tester's channels and the jitter between the two pins. The difference
+between the block's own insertion delays in the table above is already allowed for inside the block.
+
+The tester must drive both ports at the same 25 MHz and in phase, with ``scan_mode`` and ``scan_en``
+at 1, so that every edge of ``clk`` has its edge of ``ring_clk`` within the bound. In functional
+operation the two clocks are asynchronous and no bound applies.
+
+Only the scan paths across the two clocks are held to that bound. A functional crossing captures
+nothing while ``scan_en`` is 1, and its delay could not cover 1.5 ns of skew within its functional
+bound of one core period. In a capture cycle the tester must therefore pulse only one of the two
+clocks, or mask the registers of one domain that the other domain feeds.
+
 
 Resets
 ======

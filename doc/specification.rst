@@ -685,6 +685,21 @@ synchronizers and SRAMs are instantiated only through their wrappers (``tbin_clo
 ``tbin_sync``, ``tbin_reset_sync`` and ``tbin_sram_512x32``). Scan chains are stitched after
 placement.
 
+In ``shift`` the rising edges of ``clk`` and ``ring_clk`` may reach the block's pins up to 1.5 ns
+apart, and either may lead. The tester drives both from one source, but the chip brings them through
+trees of its own, so the block takes the ring clock's uncertainty as the bound. The shift
+constraints time every crossing with it, for setup and hold in both directions. A scan chain that
+changes clock, or that ends in the ring domain, passes through a lockup latch, which gives the next
+stage or the scan output half a period of hold.
+
+The functional crossings capture nothing in ``shift``, because every register loads its scan input
+while ``scan_en`` is 1, so their D and clock-gate enable pins are taken off the hold check in that
+mode. Repairing them for the bound would not fit. Hold on the ring-to-core crossings needs up to
+1.4 ns of delay at ff, about 4 ns at ss, and in a trial build the tree stage's shift hold repair
+broke their functional bound of one core period by 0.42 ns at ss while 1.04 ns of hold was still
+missing. A capture cycle must therefore pulse one of the two clocks at a time, as the *Tile binner
+integration notes* require.
+
 Clock trees
 -----------
 

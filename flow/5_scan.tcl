@@ -240,23 +240,26 @@ set chains $reordered
 set scan_enable [buffered_input scan_en $input_buffer]
 set report {}
 set lockups 0
+proc add_lockup {index previous source} {
+    set latch_master [expr {$::edge($previous) eq "rise" ? "sky130_fd_sc_hd__dlxtn_1" : "sky130_fd_sc_hd__dlxtp_1"}]
+    set enable_pin [expr {$::edge($previous) eq "rise" ? "GATE_N" : "GATE"}]
+    lassign [$previous getLocation] x y
+    set latch [add_cell scan_lockup_${index}_$::lockups $latch_master $x $y]
+    set latch_output [odb::dbNet_create $::block scan_lockup_${index}_${::lockups}_q]
+    [$latch findITerm D] connect $source
+    [$latch findITerm $enable_pin] connect $::clock_net($previous)
+    [$latch findITerm Q] connect $latch_output
+    incr ::lockups
+    list $latch_output [list lockup [$latch getName] $::domain($previous)]
+}
 for {set index 0} {$index < $chain_count} {incr index} {
     set source [buffered_input "scan_in\[$index\]" $input_buffer]
     set previous ""
     set stages {}
     foreach inst [lindex $chains $index] {
         if {$previous ne "" && $domain($inst) ne $domain($previous)} {
-            set latch_master [expr {$edge($previous) eq "rise" ? "sky130_fd_sc_hd__dlxtn_1" : "sky130_fd_sc_hd__dlxtp_1"}]
-            set enable_pin [expr {$edge($previous) eq "rise" ? "GATE_N" : "GATE"}]
-            lassign [$previous getLocation] x y
-            set latch [add_cell scan_lockup_${index}_$lockups $latch_master $x $y]
-            set latch_output [odb::dbNet_create $block scan_lockup_${index}_${lockups}_q]
-            [$latch findITerm D] connect $source
-            [$latch findITerm $enable_pin] connect $clock_net($previous)
-            [$latch findITerm Q] connect $latch_output
-            set source $latch_output
-            lappend stages [list lockup [$latch getName] $domain($previous)]
-            incr lockups
+            lassign [add_lockup $index $previous $source] source stage
+            lappend stages $stage
         }
         attach $inst SCD $source
         attach $inst SCE $scan_enable
@@ -268,6 +271,15 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set source $output
         set previous $inst
         lappend stages [list flop [$inst getName] $domain($inst)]
+    }
+
+    # Close a chain that ends in the ring domain with a lockup latch as
+    # well. Its scan output is timed on the core clock, and in shift the
+    # two clock pins may come 1.5 ns apart either way, more hold than a
+    # port path can take within the crossings' functional bound.
+    if {$domain($previous) ne "clk"} {
+        lassign [add_lockup $index $previous $source] source stage
+        lappend stages $stage
     }
     drive_output "scan_out\[$index\]" $source
     lappend report [list $index [llength [lindex $chains $index]] $stages]
