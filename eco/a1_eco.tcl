@@ -118,8 +118,8 @@ proc li1_vias {} {
 }
 if {!$resume} {
     set a0_vias [li1_vias]
+    puts "eco: [dict size $a0_vias] vias on li1 in A0"
 }
-puts "eco: [dict size $a0_vias] vias on li1 in A0"
 
 # Netlist queries
 proc find_inst {name} {
@@ -583,6 +583,29 @@ foreach net $touched {
 global_route -end_incremental -congestion_report_file $reports/a1_grt_congestion.rpt -verbose
 
 mark "global route"
+
+# Block one pin for the resume test
+# Only make a1-resume-selftest sets A1_TEST_BLOCK_PIN to 1. The compare
+# pin's own access points then go 1 um below the die, so the routing
+# window that holds the pin holds none of them and the router stops on it
+# with DRT-1231. eco/a1_pin_access.py makes a pin's own points in one run,
+# so they follow its preferred point by id.
+if {[info exists ::env(A1_TEST_BLOCK_PIN)] && $::env(A1_TEST_BLOCK_PIN) eq "1"} {
+    set first [lindex [$compare_pin getPrefAccessPoints] 0]
+    set access_pin [$first getMPin]
+    set below [expr {[[$block getDieArea] yMin] - $dbu - [lindex [location $compare_cell] 1]}]
+    set blocked 0
+    for {set id [$first getId]} {1} {incr id} {
+        set point [odb::dbAccessPoint_getAccessPoint $block $id]
+        if {$point eq "NULL" || [$point getMPin] ne $access_pin} {
+            break
+        }
+        $point setPoint [odb::new_Point [lindex [$point getPoint] 0] $below]
+        incr blocked
+    }
+    puts "eco: test moved $blocked access points of [$compare_cell getName]/[[$compare_pin getMTerm] getName]\
+        ([[$compare_pin getNet] getName]) below the die"
+}
 
 } else {
     # State of the stopped session: A0's placement and vias on li1, the

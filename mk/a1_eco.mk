@@ -12,7 +12,7 @@ A1_VIEWS := $(A1_BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
 A1_ACCESS := $(A1_BUILD)/a1_access.odb
 A1_ECO_RUN = A1_START_ODB=$(A1_START) A1_ACCESS_ODB=$(A1_ACCESS) FLOW_BUILD=$(A1_BUILD) $(OPENROAD_RUN) eco/a1_eco.tcl
 
-.PHONY: a1 a1-layout a1-eco-selftest
+.PHONY: a1 a1-layout a1-eco-selftest a1-resume-selftest
 
 a1: a1-layout
 a1-layout: $(A1_FINAL).gds
@@ -68,3 +68,44 @@ a1-eco-selftest: $(A1_ACCESS) $(A1_VIEWS)
 	@mkdir -p $(A1_LOGS)
 	! A1_ECO_SELFTEST=1 $(A1_ECO_RUN) > $(A1_LOGS)/a1_eco_selftest.log 2>&1
 	grep -E '^eco: FAIL placement' $(A1_LOGS)/a1_eco_selftest.log
+
+# Show a route that stopped on a pin without access point resuming in a new
+# session. The first session blocks the compare's moved pin, so its route
+# must stop there with DRT-1231 and exit code 3, a later session must
+# resume, and the last route report must be empty. It writes A1's views, so
+# it refuses the A1 build folder itself. With A1_RESUME_BLOCK=0 no pin is
+# blocked and the test must fail.
+A1_RESUME_BLOCK ?= 1
+a1-resume-selftest: $(A1_ACCESS) $(A1_VIEWS)
+	@test "$$(readlink -m $(A1_BUILD))" != "$$(readlink -m build/a1)" \
+	    || { echo "a1 resume selftest: FAIL, give it an A1_BUILD of its own, not build/a1"; exit 1; }
+	@mkdir -p $(A1_LOGS)
+	@rm -f $(A1_LOGS)/a1_resume_*.log $(A1_REPORTS)/a1_drt_violations.rpt $(A1_REPORTS)/a1_eco_figures.txt
+	@echo "a1 resume selftest: session 1, A1_TEST_BLOCK_PIN=$(A1_RESUME_BLOCK)"; \
+	log=$(A1_LOGS)/a1_resume_1.log; \
+	A1_TEST_BLOCK_PIN=$(A1_RESUME_BLOCK) A1_RESUME=0 $(A1_ECO_RUN) > $$log 2>&1; status=$$?; \
+	grep -E '^(eco: (test|route|resumed)|time:)|DRT-1231' $$log; \
+	pin=$$(sed -n 's/^eco: test moved [0-9]* access points of \([^ ]*\) .*/\1/p' $$log); \
+	test $$status -eq 3 || { echo "a1 resume selftest: FAIL, session 1 ended with exit code $$status, not 3"; exit 1; }; \
+	test -n "$$pin" || { echo "a1 resume selftest: FAIL, session 1 blocked no pin"; exit 1; }; \
+	grep -qF "[ERROR DRT-1231] Pin $$pin does not have access point" $$log \
+	    || { echo "a1 resume selftest: FAIL, session 1 did not stop with DRT-1231 on $$pin"; exit 1; }; \
+	grep -qF "eco: route stopped on $$pin without access point (DRT-1231)" $$log \
+	    || { echo "a1 resume selftest: FAIL, session 1 did not handle the stop on $$pin"; exit 1; }; \
+	echo "a1 resume selftest: session 1 stopped on $$pin with DRT-1231, exit code 3"; \
+	for session in 2 3 4; do \
+	    echo "a1 resume selftest: session $$session resumes"; \
+	    log=$(A1_LOGS)/a1_resume_$$session.log; \
+	    A1_RESUME=1 $(A1_ECO_RUN) > $$log 2>&1; status=$$?; \
+	    grep -E '^(eco: (test|route|resumed)|time:)|DRT-1231' $$log; \
+	    grep -q '^eco: resumed from ' $$log \
+	        || { echo "a1 resume selftest: FAIL, session $$session did not resume (exit code $$status)"; exit 1; }; \
+	    test $$status -eq 3 || break; \
+	done; \
+	test $$status -eq 0 || { echo "a1 resume selftest: FAIL, last session ended with exit code $$status"; exit 1; }
+	@report=$(A1_REPORTS)/a1_drt_violations.rpt; \
+	test -f $$report || { echo "a1 resume selftest: FAIL, no router report $$report"; exit 1; }; \
+	test ! -s $$report || { echo "a1 resume selftest: FAIL, $$(grep -c 'violation type' $$report) router violations in $$report"; exit 1; }; \
+	grep -qx 'router_violations 0' $(A1_REPORTS)/a1_eco_figures.txt \
+	    || { echo "a1 resume selftest: FAIL, the figures do not give 0 router violations"; exit 1; }; \
+	echo "a1 resume selftest: PASS, the route resumed in a new session and ended with 0 router violations"
