@@ -220,7 +220,12 @@ set pruned 0
 
 # Move each clock gate to the tree net whose arrival lets the gated
 # registers meet the others. The tree builder gives a gate a branch of its
-# own and balances it by several nanoseconds at the slow corner.
+# own and balances it by several nanoseconds at the slow corner. A gate
+# over 200 um from that net's driver hangs through a buffer of its own
+# beside it, on a net earlier by the buffer's delay, since a gate's clock
+# pin on such a wire came to 207 ps of slew at tt (rel7).
+set gate_span [expr {round(200 * $dbu)}]
+set near_delay 0.25e-9
 set vacated_branches {}
 foreach root_name {clk_buffered ring_clk_buffered} {
     set tree [walk_tree [$block findNet $root_name]]
@@ -242,7 +247,19 @@ foreach root_name {clk_buffered ring_clk_buffered} {
             continue
         }
         lappend vacated_branches [[$gate getNet] getName]
-        move_input $gate $net
+        set place [lrange [$gate getAvgXY] 1 2]
+        if {[distance [driver_point $net] $place] <= $gate_span} {
+            move_input $gate $net
+        } else {
+            lassign [nearest_tap $points [expr {$wanted - $near_delay}] $place] net time
+            set name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_near
+            set buffer [add_cell ${name}_buffer sky130_fd_sc_hd__clkbuf_4 {*}$place]
+            set feed [odb::dbNet_create $block $name]
+            $feed setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $feed
+            move_input $gate $feed
+        }
         puts [format "cts: %s on %s, arrival %.2f ns for %.2f ns wanted" [$inst getName] [$net getName] \
             [expr {$time * 1e9}] [expr {$wanted * 1e9}]]
     }
@@ -391,8 +408,10 @@ mark "leaves split"
 # to 147.5 ps at tt against the 150 ps limit, and two clock gates hung on
 # a tree wire 790 um long came to 207 ps. On rel7 every clock pin within
 # 200 um of its driver stayed under 110 ps at tt. A leaf buffer with a
-# pin over 120 um away moves to its pins' median point, and the pins of
-# any net still over 200 um away get a buffer of their own near them.
+# pin over 120 um away moves to its pins' median point, with the tree
+# builder's dummy loads on its net, whose wire would otherwise still reach
+# the old place. The pins of any net still over 200 um away get a buffer
+# of their own near them.
 set move_span [expr {round(120 * $dbu)}]
 set buffer_span [expr {round(200 * $dbu)}]
 proc clock_pin_loads {net} {
@@ -440,6 +459,11 @@ foreach net [lsort -unique $clock_nets] {
         set x [median [lmap iterm $pins {lindex [$iterm getAvgXY] 1}]]
         set y [median [lmap iterm $pins {lindex [$iterm getAvgXY] 2}]]
         $driver setLocation [expr {round($x)}] [expr {round($y)}]
+        foreach iterm [loads_of $net] {
+            if {[string match clkload* [[$iterm getInst] getName]]} {
+                [$iterm getInst] setLocation [expr {round($x)}] [expr {round($y)}]
+            }
+        }
         incr moved_drivers
     }
     set far [far_pins $net $buffer_span]

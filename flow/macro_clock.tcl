@@ -374,9 +374,9 @@ proc retap_macro_clocks {pass} {
 # against the own clock check's window of 0.5 ns. Each routed repair pass
 # measures every leaf of the core tree on the extracted routes. A leaf
 # more than 0.25 ns early at ss gets delay buffers ahead of its leaf
-# buffer, enough to bring it to 0.15 ns early. A late one is hung one
-# tree level higher, with delay buffers after it while they bring it
-# nearer the mean, and is kept there only if that brings it nearer.
+# buffer, enough to bring it to 0.15 ns early. A late one is hung one or
+# two tree levels higher, with delay buffers after it while they bring
+# it nearer the mean, and is kept there only if that brings it nearer.
 set leaf_limit 0.25e-9
 set leaf_aim 0.15e-9
 set leaf_step 0.15e-9
@@ -548,19 +548,28 @@ proc balance_register_leaves {pass} {
     }
     sta::worst_slack_cmd max
 
-    # Late leaves one at a time, since a raise changes the level above
+    # Late leaves one at a time, since a raise changes the level above.
+    # A leaf may go up two levels, and takes delay buffers after that
+    # while they bring it nearer the mean.
     set raised 0
     foreach leaf $late {
         lassign $leaf buffer pins
-        set errors [leaf_errors $pins $means]
-        set error [dict get $errors slow]
-        set undo [raise_leaf $buffer]
-        if {$undo eq ""} {
+        set error [dict get [leaf_errors $pins $means] slow]
+        set trial $error
+        set undos {}
+        while {$trial > $::leaf_limit && [llength $undos] < 2} {
+            set undo [raise_leaf $buffer]
+            if {$undo eq ""} {
+                break
+            }
+            lappend undos $undo
+            sta::worst_slack_cmd max
+            set trial [dict get [leaf_errors $pins $means] slow]
+        }
+        if {[llength $undos] == 0} {
             puts "leaves: [$buffer getName] is [format %+.3f [expr {$error * 1e9}]] ns late, and can't go higher"
             continue
         }
-        sta::worst_slack_cmd max
-        set trial [dict get [leaf_errors $pins $means] slow]
         set steps 0
         while {$trial < 0.0 && $steps < $::macro_clock_chain_limit} {
             add_macro_clock_delay $buffer leaf${pass}_raised_$steps
@@ -577,15 +586,17 @@ proc balance_register_leaves {pass} {
         if {abs($trial) < abs($error)} {
             incr raised
             incr delay_buffers $steps
-            puts [format "leaves: %s raised one level with %d delay buffers, %+.3f to %+.3f ns at slow" \
-                [$buffer getName] $steps [expr {$error * 1e9}] [expr {$trial * 1e9}]]
+            puts [format "leaves: %s raised %d levels with %d delay buffers, %+.3f to %+.3f ns at slow" \
+                [$buffer getName] [llength $undos] $steps [expr {$error * 1e9}] [expr {$trial * 1e9}]]
         } else {
             for {set index 0} {$index < $steps} {incr index} {
                 remove_leaf_delay $buffer
             }
-            {*}$undo
+            foreach undo [lreverse $undos] {
+                {*}$undo
+            }
             sta::worst_slack_cmd max
-            puts [format "leaves: %s left at %+.3f ns (one level higher %+.3f ns)" \
+            puts [format "leaves: %s left at %+.3f ns (higher %+.3f ns)" \
                 [$buffer getName] [expr {$error * 1e9}] [expr {$trial * 1e9}]]
         }
     }
