@@ -145,13 +145,19 @@ puts $file {  end
 
   initial begin
     $display("scan sim: shifting %0d cycles", CYCLES);
+    // Drive scan_in at the falling edge and strobe scan_out 10 ns before
+    // the next rising edge, where the shift SDC's output delay puts the
+    // tester's strobe. A chain that ends in the ring domain passes a lockup
+    // latch that opens at the falling edge.
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       @(negedge clk);
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-        seen[chain][cycle] = scan_out[chain];
         sent[chain][cycle] = $random(seed);
         scan_in[chain] = sent[chain][cycle];
       end
+      #10;
+      for (chain = 0; chain < CHAINS; chain = chain + 1)
+        seen[chain][cycle] = scan_out[chain];
     end
 
     // Compare each output with its input one chain length earlier
