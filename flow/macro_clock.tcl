@@ -374,10 +374,18 @@ proc retap_macro_clocks {pass} {
 # against the own clock check's window of 0.5 ns. Each routed repair pass
 # measures every leaf of the core tree on the extracted routes. A leaf
 # more than 0.25 ns early at ss gets delay buffers ahead of its leaf
-# buffer, enough to bring it to 0.15 ns early. A late one is hung one or
-# two tree levels higher, with delay buffers after it while they bring
-# it nearer the mean, and is kept there only if that brings it nearer.
+# buffer, enough to bring it to 0.15 ns early. A leaf more than 0.35 ns
+# late is hung one or two tree levels higher, with delay buffers after it
+# while they bring it nearer the mean, and is kept there only if that
+# brings it nearer. A raise must not add a long wire to a trunk net: that
+# slows every other leaf below it, which the step's Steiner estimate
+# misses. In rel8's first try the first pass raised 31 leaves from 0.25
+# ns late straight onto the net above, one trunk net went from 9 to 23
+# loads, one top-left leaf brought a 1.4 mm wire onto it, and on the
+# routes leaves that nothing had moved came 0.4 to 0.5 ns late.
 set leaf_limit 0.25e-9
+set leaf_late_limit 0.35e-9
+set raise_fanout_limit 10
 set leaf_aim 0.15e-9
 set leaf_step 0.15e-9
 
@@ -445,31 +453,61 @@ proc remove_leaf_delay {buffer} {
     return 1
 }
 
-# Hang a leaf buffer on the input net of the clock buffer that drives it.
-# A buffer left driving nothing goes, with its net. Returns the step that
-# undoes it, or nothing where no clock buffer drives the leaf. A clock
-# gate is never passed, so the leaf stays gated.
+# Hang a leaf one tree level higher. The buffer that moves is the leaf
+# buffer, or the buffer above it where that drives the leaf alone, as the
+# tree stage's buffers for an early branch do. A buffer within 100 um of
+# the net above's driver moves onto that net, which adds little wire to
+# it. One further away hangs through a new buffer beside that driver, so
+# that its wire loads the new buffer and not the net above, whose other
+# leaves it would slow. The net above must drive fewer than the limit of
+# loads. Returns the step that undoes it, or nothing where no move
+# qualifies. A clock gate is never passed, so the leaf stays gated.
+set hang_reach 100.0
+set hang_serial 0
 proc raise_leaf {buffer} {
-    set input [$buffer findITerm A]
-    set net [$input getNet]
-    set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {__clkbuf_\d+$} [master_of [$driver getInst]]]} {
-        return ""
+    set target $buffer
+    while {1} {
+        set net [[$target findITerm A] getNet]
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {__clkbuf_\d+$} [master_of [$driver getInst]]]} {
+            return ""
+        }
+        set others [lmap iterm [loads_of $net] {
+            if {[string match *diode* [master_of [$iterm getInst]]] || [$iterm getInst] eq $target} {continue}
+            set iterm
+        }]
+        if {[llength $others] > 0} {
+            break
+        }
+        set target [$driver getInst]
     }
+    set input [$target findITerm A]
     set above [[[$driver getInst] findITerm A] getNet]
-    if {$above eq "NULL" || [driver_of $above] eq ""} {
+    if {$above eq "NULL" || [driver_of $above] eq "" || [llength [loads_of $above]] >= $::raise_fanout_limit} {
         return ""
     }
-    reconnect_input $input $above
-    if {[llength [loads_of $net]] > 0} {
+    set reach [distance_um [lrange [$input getAvgXY] 1 2] [lrange [[driver_of $above] getAvgXY] 1 2]]
+    if {$reach <= $::hang_reach} {
+        reconnect_input $input $above
         return [list reconnect_input $input $net]
     }
-    set inst [$driver getInst]
-    set undo [list restore_clock_buffer [$inst getName] [master_of $inst] {*}[$inst getLocation] \
-        $above [$net getName] $input]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    return $undo
+    set name [regsub -all {[^A-Za-z0-9_]+} [$target getName] _]_hung[incr ::hang_serial]
+    set hang [add_cell $name sky130_fd_sc_hd__clkbuf_16 {*}[lrange [[driver_of $above] getAvgXY] 1 2]]
+    set feed [odb::dbNet_create $::block ${name}_net]
+    $feed setSigType CLOCK
+    [$hang findITerm A] connect $above
+    [$hang findITerm X] connect $feed
+    reconnect_input $input $feed
+    return [list unhang_leaf $input $net $hang $feed]
+}
+proc unhang_leaf {input net hang feed} {
+    reconnect_input $input $net
+    odb::dbInst_destroy $hang
+    odb::dbNet_destroy $feed
+}
+proc distance_um {from to} {
+    expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / \
+        double([$::block getDbUnitsPerMicron])}
 }
 
 # Earliest and latest register of the core clock at each scene, from the
@@ -542,7 +580,7 @@ proc balance_register_leaves {pass} {
             }
             incr delayed
             incr delay_buffers $count
-        } elseif {$error > $::leaf_limit} {
+        } elseif {$error > $::leaf_late_limit} {
             lappend late $leaf
         }
     }
@@ -557,7 +595,7 @@ proc balance_register_leaves {pass} {
         set error [dict get [leaf_errors $pins $means] slow]
         set trial $error
         set undos {}
-        while {$trial > $::leaf_limit && [llength $undos] < 2} {
+        while {$trial > $::leaf_late_limit && [llength $undos] < 2} {
             set undo [raise_leaf $buffer]
             if {$undo eq ""} {
                 break
@@ -567,7 +605,7 @@ proc balance_register_leaves {pass} {
             set trial [dict get [leaf_errors $pins $means] slow]
         }
         if {[llength $undos] == 0} {
-            puts "leaves: [$buffer getName] is [format %+.3f [expr {$error * 1e9}]] ns late, and can't go higher"
+            puts "leaves: [$buffer getName] left at [format %+.3f [expr {$error * 1e9}]] ns, raised no higher"
             continue
         }
         set steps 0
