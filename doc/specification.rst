@@ -705,13 +705,21 @@ Clock trees
 
 The core clock enters at the west edge through one 16x clock buffer next to ``clk``, which drives
 the trunk to the root of an H-tree of 16x clock buffers over the L, about nine buffers deep. Each
-clock gate hangs on the tree net whose arrival lets its registers meet the others. The branch that
+clock gate hangs on the tree net whose arrival lets its registers meet the others, through a buffer
+beside it where that net's driver is over 200 um away, and then on a net earlier by the buffer's
+delay. In ``rel7`` two gates hung on a trunk wire 790 um long without one came to 207 ps of slew at
+tt, and in a trial a buffer added after the gate was placed left its branch 0.74 ns late. The branch that
 serves the east end of the bottom arm, where few registers stand over a wide area, hangs 0.3 ns
 higher on a buffer of its own. A register left on a branch net, or far from its leaf buffer, gets a
-buffer of its own. A clock gate or leaf buffer whose registers still come more than 0.3 ns early of
-the register mean at ss is then delayed by a chain of small clock buffers ahead of its input. Late
-leaves are left as they are, since a leaf hung higher takes a long wire that the tree stage misjudges.
-The trunk nets, those that drive clock buffers and gates, route on met3 to met5, the layer on which
+buffer of its own. A leaf buffer with a clock pin more than 120 um away then moves to the median
+point of its pins, with the tree builder's dummy loads on its net, and a clock pin still more than
+200 um from its driver gets a buffer beside it. The tree stage estimates clock wires on met3, while leaf
+nets route on met1 and met2 at five times the resistance, so a long leaf wire has a far larger slew
+than the stage sees. In ``rel7`` the mask log's gated leaf buffers stood 360 to 410 um from their
+registers, whose clock slew came to 147.5 ps at tt against the 150 ps limit. A clock gate or leaf
+buffer whose registers still come more than 0.3 ns early of the register mean at ss is then delayed
+by a chain of small clock buffers ahead of its input. Late leaves are left for the routed repair
+passes, since a leaf hung higher takes a long wire that the tree stage misjudges. The trunk nets, those that drive clock buffers and gates, route on met3 to met5, the layer on which
 the tree stage estimates them, and leaf nets route on all layers. The ring clock has the same port buffer and a small tree with a buffer for each
 150 um square of ring registers. In scan shift the tester drives both clocks from one source, so a
 chain of clock buffers at the ring root brings the ring tree's insertion up to the core tree's, and
@@ -727,20 +735,188 @@ took 0.47 ns more from these paths than the tree stage showed. Their writes and 
 least 3.4 ns to spare at ss, and at ff every read kept over 6 ns of hold. An offset of 1.0 ns covers
 the 0.37 ns and the 0.47 ns with margin and leaves the writes over 2 ns. The list-state macros had
 0.55 ns on their reads and 0.66 ns on their writes at the mean, so neither side can give, and they
-stay there. The project's clock check holds the signature macros to the offset within 0.25 ns at ss
-and 0.15 ns at ff, and the list-state macros to the mean within the same tolerances.
+stay there. Each pin's tolerance around its offset is derived below from the budgets of its paths.
 
 The tree stage places those taps on placement estimates, and the routed tree differs from them: in
 ``rel6`` the list-state macro ``u_list0`` had both clock pins 0.29 and 0.26 ns ahead of the mean at ss,
 outside the 0.25 ns, while every pin was within tolerance at ff. Each of the two routed repair passes
 therefore measures every macro clock pin again on the extracted routes, at ss and at ff, as a share of
-the tolerance at that corner. Where a pin uses more than 40% of its tolerance at either corner, small
-clock buffers go between its tap wire and its own buffer, one at a time, for an early pin, or come out
-again for a late one, while each step makes the larger of the two shares smaller. A buffer adds about
-0.15 ns at ss and 0.05 ns at ff, so a pin early at both corners comes back at both. The tree nets
-themselves are not touched, since a net whose pins change is timed on its estimate from then on and
-would shift every sink below it, so a pin that comes late stays as it is, and the clock check judges
-it.
+its tolerance on the side where it lies. Where a pin uses more than 40% of that tolerance at either
+corner, small clock buffers go between its tap wire and its own buffer, one at a time, for an early
+pin, or come out again for a late one, while each step makes the larger of the two shares smaller. A
+buffer adds about 0.15 ns at ss and 0.05 ns at ff, so a pin early at both corners comes back at both.
+A late pin with no such buffer left hangs its tap one tree level higher, with buffers after it, and
+keeps that only if it brings the pin nearer.
+
+The same passes balance the core tree's leaves on the extracted routes. In ``rel7`` the leaves at the
+bottom of the middle column came up to 0.49 ns early of the register mean at ss and the top-left
+leaves up to 0.48 ns late, against a window of 0.5 ns. A leaf more than 0.25 ns early at ss gets
+small clock buffers ahead of its leaf buffer, enough to bring it to 0.15 ns early. A leaf more than
+0.35 ns late moves one or two tree levels higher, never past a clock gate, with small buffers after
+it while they bring it nearer the mean, and keeps that only if it ends nearer. The buffer that moves
+is the highest one that drives the leaf alone. Where it stands within 100 um of the driver of the net
+above, it moves onto that net, and otherwise it hangs through a new buffer beside that driver, so that
+its wire never loads a net that other leaves share. No net above may drive 10 loads or more. In a
+first try the passes moved every leaf more than 0.25 ns late straight onto the net above. One trunk
+net went from 9 to 23 loads and took a 1.4 mm wire, and on the routes leaves that nothing had moved
+came 0.4 to 0.5 ns late, which the step's Steiner estimate had not shown. A net that a pin or a leaf leaves keeps a wire to the pin's old place, so each pass
+unroutes it and routes it again with the other changed nets. In ``rel7``'s final targeted ECO such a
+wire had made a short that only sign-off found.
+
+Macro clock tolerances
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro clock pin sits in the paths of its own port. On ``clk1`` the read data launches on the
+falling edge (the fold reads into ``u_fold_a`` and ``u_fold_b``, the list reads into
+``u_list_writer``), and the read address and ``csb1`` are captured on the rising edge. On ``clk0``
+the write address, data and enables are captured on the rising edge. ``dout0`` has no timed path,
+so nothing launches on the falling edge of ``clk0``. A pin that comes later than its offset takes
+that time from its read setup and from the hold into the macro. A pin that comes early takes it from
+the setup into the macro and from the read hold, which launches half a period away and keeps over
+5 ns.
+
+The tolerances are derived from run ``rel7``'s sign-off timing, one mode and corner a session on
+sign-off's own layout and parasitics, in ``func`` and ``shift`` at ss and ff. For each pin the worst
+slack of each path group is taken over both modes, and its present distance from its offset is added
+or taken away. The early tolerance is the setup into the macro (or read hold) less the margin, less
+the pin's present lateness. The late tolerance is the read setup (or hold into the macro) less the
+margin, plus that lateness. ``shift`` binds nothing, since it has the same hold into the macros as
+``func`` and over 14 ns of setup. The margin is 0.10 ns at ss and 0.05 ns at ff. Detailed routing
+does not repeat between machines, and in ``rel7`` a changed tree net moved its other sinks by
+0.025 ns at ss. The margin is four times that, and the tree's delays at ff are about 0.4 of those at
+ss. The flow's extraction and sign-off's agree within 1 ps at every macro pin of ``rel7``, so the
+margin is for the route alone.
+
+No tolerance is taken above 1.0 ns at ss or 0.4 ns at ff, about two tree levels, even where the
+budget allows more. A pin that far from its offset hangs on the wrong branch, and the tree stage and
+the routed repair should bring it back rather than have the check accept it. The limit binds most
+write ports and every early side.
+
+The falling edge is judged on its own, because the read data launches on it and the tree distorts
+falling edges less on the macro branches than on the register tree. Its lateness is the falling
+edge's arrival less half the period, against the pin's rising target (the register mean less the
+offset). The limit is the present lateness plus the read setup less the margin. The SDC's 0.615 ns
+allowance for a 55% high time is already in that slack, so the limit comes on top of it. On
+``clk0`` only the macro's minimum pulse width of 0.978 ns holds the falling edge, which leaves half
+the period less 0.615 ns, 0.978 ns and the margin.
+
+.. list-table:: Macro clock pins at ss, run ``rel7`` (ns; position is from the offset, late positive)
+   :header-rows: 1
+
+   * - Pin
+     - Rise / fall position
+     - Late side bound by
+     - Early side bound by
+     - Early / late tolerance
+     - Falling-edge limit
+   * - ``u_sig_a0`` ``clk1``
+     - +0.055 / -0.138
+     - read setup +0.282
+     - setup into macro +3.103
+     - 1.00 / 0.23
+     - +0.04
+   * - ``u_sig_a1`` ``clk1``
+     - +0.030 / -0.157
+     - read setup +0.229
+     - setup into macro +2.599
+     - 1.00 / 0.15
+     - -0.03
+   * - ``u_sig_b0`` ``clk1``
+     - +0.072 / -0.032
+     - read setup +0.326
+     - setup into macro +4.158
+     - 1.00 / 0.29
+     - +0.19
+   * - ``u_sig_b1`` ``clk1``
+     - -0.062 / -0.178
+     - read setup +0.405
+     - setup into macro +2.904
+     - 1.00 / 0.24
+     - +0.12
+   * - ``u_sig_*`` ``clk0``
+     - -0.030 to +0.089
+     - hold into macro, at least +1.941
+     - setup into macro, at least +2.767
+     - 1.00 / 1.00
+     - +4.46 (pulse width)
+   * - ``u_list0`` ``clk0``
+     - -0.062 / -0.282
+     - hold into macro +1.411
+     - setup into macro +1.859
+     - 1.00 / 1.00
+     - +4.46 (pulse width)
+   * - ``u_list0`` ``clk1``
+     - -0.065 / -0.263
+     - hold into macro +1.793
+     - setup into macro +5.562
+     - 1.00 / 1.00
+     - +2.06
+   * - ``u_list1`` ``clk0``
+     - -0.020 / -0.226
+     - hold into macro +1.893
+     - setup into macro +0.865
+     - 0.78 / 1.00
+     - +4.46 (pulse width)
+   * - ``u_list1`` ``clk1``
+     - +0.083 / -0.149
+     - read setup +1.834
+     - setup into macro +4.090
+     - 1.00 / 1.00
+     - +1.58
+
+.. list-table:: Macro clock pins at ff, run ``rel7`` (ns; position is from the offset, late positive)
+   :header-rows: 1
+
+   * - Pin
+     - Rise / fall position
+     - Late side bound by
+     - Early side bound by
+     - Early / late tolerance
+     - Falling-edge limit
+   * - ``u_list0`` ``clk0``
+     - -0.040 / -0.070
+     - hold into macro +0.450
+     - setup into macro +8.758
+     - 0.40 / 0.36
+     - +4.51 (pulse width)
+   * - ``u_list1`` ``clk0``
+     - -0.016 / -0.038
+     - hold into macro +0.612
+     - setup into macro +8.407
+     - 0.40 / 0.40
+     - +4.51 (pulse width)
+   * - ``u_list*`` ``clk1``
+     - -0.033 to +0.023
+     - hold into macro, at least +0.616
+     - read hold, at least +6.545
+     - 0.40 / 0.40
+     - +3.87 (read setup +3.934)
+   * - ``u_sig_*`` ``clk1``
+     - -0.022 to +0.027
+     - hold into macro, at least +0.830
+     - read hold, at least +6.096
+     - 0.40 / 0.40
+     - +3.40 (``u_sig_a1``, read setup +3.462)
+   * - ``u_sig_*`` ``clk0``
+     - +0.001 to +0.041
+     - hold into macro, at least +0.690
+     - setup into macro, at least +8.836
+     - 0.40 / 0.40
+     - +4.51 (pulse width)
+
+The figures are rounded down to 0.01 ns and kept in the flow's table of macro clock limits, which
+the tree stage, the routed repair and the project's clock check read. The read setup of
+``u_sig_a1`` ``clk1`` binds the block: a late tolerance of 0.15 ns at ss against the 0.25 ns that the
+check allowed before. Its falling-edge limit is negative because the high time at that pin is
+0.19 ns short of half the period. With a true half period path A's fold loop would keep +0.042 ns,
+less than the margin. In the clock check's session on the flow's extraction, moving that pin
+0.24 ns late in the timing graph took the fold loop from +0.229 to -0.015 ns at ss, as the
+derivation expects.
+
+The tolerances hold a pin against the register mean, while the slacks they come from count from
+the registers at the other end of each path. If those registers move against the mean, as when a
+leaf of the fold's write registers is hung again, the figures must be derived anew, and the same
+holds for any change of logic on these paths. The tt corner is not derived.
 
 The tree brings falling edges to the registers earlier than rising ones, by about 0.37 ns at ss and
 0.09 ns at ff, so the high time seen inside is that much shorter than at the pin. The fold reads,

@@ -112,15 +112,17 @@ dict set figures split_nets $split
 
 mark "long nets split"
 
-# Spare flops that stand within 5 ps of the clock window's late edge, or
-# past it, against the core registers' mean at ss: the clock pin goes to
-# the leaf net within 300 um that brings the flop nearest the mean. The
-# window is the own clock check's and sign-off's 0.5 ns. On rel7 the
-# leaves near spare_x1_y17_dff were its own (+0.497 ns) and one 259 um
-# away (+0.449 ns on the estimate). The other two spares on its leaf, at
-# +0.491 and +0.493 ns, are left, since each would add such a branch to
-# the other leaf and make its registers later, while the one moved takes
-# its branch off its own leaf. Only spares are moved: they
+# Spare flops more than 0.40 ns late of the core registers' mean at ss:
+# the clock pin goes to the leaf net within 400 um that brings the flop
+# nearest the mean. The own clock check's and sign-off's window is 0.5 ns,
+# and the release keeps 0.45 ns. In rel8 the spares on the top edge stood
+# 0.58 to 0.83 ns late behind the routed leaf step's buffers for far
+# pins, and within 300 um no leaf brought two of them below +0.60 ns. On
+# rel7 the leaves near spare_x1_y17_dff were its own (+0.497 ns) and one
+# 259 um away (+0.449 ns on the estimate). The other two spares on its
+# leaf, at +0.491 and +0.493 ns, were left, since each would add such a
+# branch to the other leaf and make its registers later, while the one
+# moved takes its branch off its own leaf. Only spares are moved: they
 # drive nothing, so no hold path changes with their clock, while a
 # functional register clocked earlier would lose hold on its fanout,
 # which this stage doesn't repair. A first version hung such registers
@@ -128,9 +130,9 @@ mark "long nets split"
 # fanout to +0.015 ns of hold at ff, and the spares' long branches on the
 # trunk net clknet_7_43 to 1.66 ns of slew at ss.
 set window 0.5e-9
-set guard 0.495e-9
-set leaf_reach_um 300.0
-set leaf_tries 6
+set guard 0.40e-9
+set leaf_reach_um 400.0
+set leaf_tries 10
 sta::worst_slack_cmd max
 set means [register_clock_means $macro_clock_name]
 set mean [dict get $means slow]
@@ -142,12 +144,33 @@ proc leaf_nets {} {
         }
         set driver [driver_of $net]
         if {$driver ne "" && [regexp {__clkbuf_\d+$} [master_of [$driver getInst]]]} {
-            lappend leaves [list $net {*}[lrange [$driver getAvgXY] 1 2]]
+            lappend leaves [list [$net getName] {*}[lrange [$driver getAvgXY] 1 2]]
         }
     }
     return $leaves
 }
 set leaves [leaf_nets]
+
+# Take away the buffers that drove a moved spare alone, up the chain of
+# nets left without a load, as the routed leaf step's buffers for a far
+# spare do (rel8: the near buffers of leaves 369 and 379)
+proc prune_clock_chain {net} {
+    while {[llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {__clkbuf_\d+$} [master_of [$driver getInst]]]} {
+            return
+        }
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
 set moved_spares 0
 set late 0
 foreach pin [all_registers -clock_pins] {
@@ -165,7 +188,11 @@ foreach pin [all_registers -clock_pins] {
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     set near {}
     foreach leaf $leaves {
-        lassign $leaf net lx ly
+        lassign $leaf net_name lx ly
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            continue
+        }
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$distance <= $leaf_reach_um * $dbu && $net ne [$iterm getNet]} {
             lappend near [list $distance $net]
@@ -194,6 +221,7 @@ foreach pin [all_registers -clock_pins] {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        prune_clock_chain $home
         incr moved_spares
         puts [format "eco3: %s from %+.3f to %+.3f ns of the register mean, on %s" $name \
             [expr {($time - $mean) * 1e9}] [expr {([lindex $best 2] - $mean) * 1e9}] [[lindex $best 1] getName]]

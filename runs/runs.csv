@@ -79,3 +79,10 @@ signoff_a1_rel7,afca1de,A1 sign-off (recorded),0.229,0.000,0.083,,0,41554 synth 
 own_rel7,afca1de,own checks on rel7's A0,,,,,,,,scan sim 8 chains PASS; reset xsim 884 PASS; floorplan PASS (378 windows 414 islands 3.27% 48.2%); clock check PASS at ss (latest register +0.491 ns spread 0.978; macro pins within 0.09 ns of offsets) and ff; spare count PASS (2 and 27); layout XOR empty on 32 layers; every self-test fails on its bad input
 views_rel7,afca1de,hand-off views of A0 and A1,,,,,,,,make views built both (one corner a session); clk 4.328/2.449/1.626 ns and ring_clk 4.588/2.498/1.629 ns at ss/tt/ff on A0
 ci_eb98,eb98b0c (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 938 s
+leaf_rel7_test,a6346f1 (working copy),first routed repair pass with the new leaf step on rel7's 8_drt database (4 threads; stopped in its route),0.141 (estimate),0.000,0.100 (ff estimate),,,,,"leaf step on rel7's routes: registers -0.468..+0.448 ns to -0.334..+0.266 ns of the mean at ss (estimate); 75 early leaves delayed, 38 late raised, 180 delay buffers; 8 nets unrouted only because a pin left them; setup and hold after repair as in rel7"
+cts_trial1,a6346f1 (working copy) with the first shift SDC,tree stage on rel7's 5_scan with 1.5 ns between the clocks in shift (8 threads),-0.422,-9.646,-1.040 (ff shift),,,52516,733468,"shift hold repair resized 36 cells and broke the functional 12.307 ns bound of access_addr to staging by 0.42 ns at ss, with ring-to-core hold still 1.04 ns short (scan_out[7]); stopped; led to taking functional D pins off the shift hold check and the chain-end lockup"
+so_timing_shift_rel7,7517ec4 (SDC only),sign-off timing alone on rel7's layout with the new shift SDC (--only timing),0.229,,,,,,,"sdc constrained exceptions clocks pass; slack fails only output_hold/shift at tt (-0.583 ns) and ff (-0.950 ns) on scan_out[7] from u_ring_reset_sync.reset_stage2_reg, which rel7 has no chain-end lockup for"
+trial2,de697dc (working copy),"A0 from rel7's placement: scan with the chain-end lockup, tree, global and detailed route and the first pass's edits (8 threads)",-0.230 (grt),,0.081 (ff grt),0,,58937,755542,"first pass leaf step: registers -0.459..+0.741 ns before, -0.384..+0.418 after (estimate): gated log_slot and hold_clk branches 0.55-0.74 ns late behind buffers added after their gates were placed; worst clock pin 218.5 ps at ss on mask_group[2] leaves, whose dummy loads stayed at the old place; stopped"
+rel8_part1,de697dc then caf4ad4,release run from an empty build folder (make signoff RECORD=--record; 8 threads),,,,,,,,"synthesis to 8_drt; stopped at 8_drt when trial2 showed the two tree faults; the same folder went on at 0006865, which reran from 6_cts"
+a1_resume_rel7,caf4ad4 (resume test on rel7's A0),A1 ECO stopped on purpose and resumed (make a1-resume-selftest; 4 threads),0.229,0.000,0.083 (ff),,0 router violations,59547 placed (no cell added),759511,"DRT-1231 on _15779_/C (A1_TEST_BLOCK_PIN) with exit code 3; session 2 resumed and routed with 0 violations; DEF and netlist equal rel7's A1; the resume path's a0_vias fault fixed; 140 s + 540 s; with the hook off the target fails as it must"
+rel8_part2,0006865 (the same build folder as rel8_part1),"release run, tree stage to the second routed pass (8 threads)",0.146 (8_drt extracted),0.000,0.000 (ff 8_drt extracted),0,0 router violations,,,"tree stage: 67 leaf buffers moved to their pins, 16 near buffers, 102 registers over 0.30 ns late (estimate, 221 in rel7); first pass raised 31 leaves from 0.25 ns late straight onto the net above (clknet_5_11_0 9 to 23 loads, a 1.4 mm wire from leaf 378): estimate -0.283..+0.221 ns, but on its routes the second pass found -0.391..+0.753 ns with untouched leaves 0.4-0.5 ns late; stopped in the second pass"
