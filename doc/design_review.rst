@@ -192,7 +192,10 @@ specification only.
        0.37 ns and 0.47 ns, or 0.84 ns, for the fold reads. The offset is also measured against the
        mean of all registers, not against the fold's own write registers that capture the reads.
      - medium
-     - Open. The tolerance of 0.25 ns is not derived from the loop budget.
+     - Each pin's early and late tolerance is derived from the slacks of its paths on ``rel7``, less
+       0.10 ns at ss and 0.05 ns at ff (specification, *Macro clock tolerances*), and the tree
+       stage, the routed step and the clock check read them. ``u_sig_a1`` ``clk1`` may come 0.15 ns
+       late at ss. The offset is still measured against the mean of all registers
      - Holds with little margin. Path A's read clocks landed 0.81 to 0.86 ns ahead at ss, and its
        fold loop is the worst path of the block at +0.170 ns (``u_sig_a1`` ``dout1[15]`` to
        ``u_fold_a/w_data[0]``, run ``signoff_rel2b``). A pin at the edge of the tolerance would keep
@@ -202,8 +205,8 @@ specification only.
        The macro branches have fewer buffers than the register tree, so their falling edges are
        distorted less and the read offset is smaller than the rising offset.
      - low
-     - Open. The clock check measures rising edges only. Sign-off times both edges, so its slacks
-       stand.
+     - The clock check holds each macro pin's falling edge to a limit derived from the read path's
+       slack, and its self-test fails a pin whose falling edge alone is late (``rel7``)
      - Fails as a check. At ss the signature read clocks' falling edges are 0.03 to 0.15 ns less early
        than their rising edges (``u_sig_b0`` ``clk1`` 1.66 ns rising, 1.51 ns falling), and the
        registers' high time is 0.27 ns short. Timed on the rel2 database with the slow views
@@ -250,9 +253,14 @@ specification only.
        ``ring_clk`` at ff breaks a ring to core crossing in shift, because that hold check carries
        only the core clock's 0.05 ns.
      - medium
-     - Open. The integration notes give no bound on the skew between the two clock pins in scan
-       shift, and the shift SDC has no hold uncertainty between the two clocks.
-     - Reasoned from the crossing slacks of case 11. Not checked at chip level
+     - The integration notes bound the skew between the two clock pins in shift to 1.5 ns either
+       way, and the shift SDC times both directions with it. A chain that ends in the ring domain
+       closes with a lockup latch. The functional crossings capture nothing in shift and are off
+       its hold check, so a capture cycle must pulse one clock at a time.
+     - On ``rel7``'s layout with the new SDC, ring-to-core hold went from +0.159 to -1.291 ns at ff
+       before the exception, and only ``scan_out[7]`` failed after it (-0.950 ns at ff,
+       ``so_timing_shift_rel7``), which the new latch serves. Not yet signed off on a run that has
+       the latch
    * - 13
      - Scan chains run through the fold, list writer and checker registers next to the macros. If one
        of them hangs on a macro's early tap or a moved branch, its shift link to a neighbour on the

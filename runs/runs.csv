@@ -86,3 +86,4 @@ trial2,de697dc (working copy),"A0 from rel7's placement: scan with the chain-end
 rel8_part1,de697dc then caf4ad4,release run from an empty build folder (make signoff RECORD=--record; 8 threads),,,,,,,,"synthesis to 8_drt; stopped at 8_drt when trial2 showed the two tree faults; the same folder went on at 0006865, which reran from 6_cts"
 a1_resume_rel7,caf4ad4 (resume test on rel7's A0),A1 ECO stopped on purpose and resumed (make a1-resume-selftest; 4 threads),0.229,0.000,0.083 (ff),,0 router violations,59547 placed (no cell added),759511,"DRT-1231 on _15779_/C (A1_TEST_BLOCK_PIN) with exit code 3; session 2 resumed and routed with 0 violations; DEF and netlist equal rel7's A1; the resume path's a0_vias fault fixed; 140 s + 540 s; with the hook off the target fails as it must"
 rel8_part2,0006865 (the same build folder as rel8_part1),"release run, tree stage to the second routed pass (8 threads)",0.146 (8_drt extracted),0.000,0.000 (ff 8_drt extracted),0,0 router violations,,,"tree stage: 67 leaf buffers moved to their pins, 16 near buffers, 102 registers over 0.30 ns late (estimate, 221 in rel7); first pass raised 31 leaves from 0.25 ns late straight onto the net above (clknet_5_11_0 9 to 23 loads, a 1.4 mm wire from leaf 378): estimate -0.283..+0.221 ns, but on its routes the second pass found -0.391..+0.753 ns with untouched leaves 0.4-0.5 ns late; stopped in the second pass"
+rel8_part3,0874291 (the same build folder),"release run, first routed pass to the final targeted ECO (8 threads)",0.298 (second pass extracted),0.000,0.085 (ff second pass extracted),0,0 router violations,,,"first pass leaf step -0.448..+0.736 to -0.288..+0.354 ns (estimate, 10 leaves raised); second pass found -0.348..+0.960 ns on the routes and left +0.723 ns (estimate) on top-edge spares; 17 and 5 nets unrouted only because a pin left them; final targeted ECO moved 5 spares but left two at +0.601 ns and stopped on two loadless near-buffer nets"
