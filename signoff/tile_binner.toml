@@ -157,7 +157,7 @@ reason = "address, data and direction held in the ring domain until the request 
 
 [[crossing]]
 scheme = "static"
-from = ["u_ring_reset_sync.reset_stage2_reg"]
+from = ["scan_lockup_7_1"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the ring reset synchronizer's last stage ends scan chain 7, so it drives scan_out[7], which the functional SDC times on the core clock; the stage changes only when the ring reset is asserted or released, and the port carries data only in scan shift"
+reason = "the lockup latch that closes scan chain 7 passes the ring reset synchronizer's last stage to scan_out[7], which the functional SDC times on the core clock; that stage changes only when the ring reset is asserted or released, and the port carries data only in scan shift"
