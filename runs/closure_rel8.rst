@@ -6,8 +6,7 @@ Run ``rel8`` is the release run of release 1.2, ``make signoff RECORD=--record``
 build folder that started empty. It started at de697dc and was stopped three times, each time to fix
 a fault that the run itself or a trial had shown, and went on in the same folder at the later commit,
 whose stamps reran only the stages after the change (``rel8_part1`` to ``rel8_part3`` in
-``runs/runs.csv``). It had reached the final targeted ECO at 65cd496 when this record was written,
-so no sign-off figure of ``rel8`` is given here. This record covers the causes and fixes in the order
+``runs/runs.csv``). Its last part ran at 65cd496. This record covers the causes and fixes in the order
 of the items they answer, with the figures that the flow's own logs gave.
 
 Clock pin slew
@@ -145,7 +144,48 @@ a load (``rel8_part3``). It now moves spares from +0.40 ns, to the best of the t
 within 400 um, and removes the buffers that drove a moved spare alone. On the second pass's
 extraction that brought every spare within +0.339 ns (estimate).
 
-Not run, at the time of this record: ``rel8``'s final database, both sign-offs, the own checks, the
+Sign-off of A0
+==============
+
+``signoff_rel8`` at 65cd496 gave **SIGNOFF FAIL**, 27 checks passed. The one that failed::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: scan_lockup_7_1 (ring_clk) to scan_out[7] (core_clk)
+    fail static/u_ring_reset_sync.reset_stage2_reg: u_ring_reset_sync.reset_stage2_reg, scan_out: matches no crossing
+
+The static entry named the ring reset synchronizer's last stage as the driver of ``scan_out[7]``,
+which the new closing latch now is. 9ab4b3c names the latch, and sign-off's crossings check alone on
+``rel8``'s layout then passes 9 of 9 (``so_cross_rel8``). The rest, from ``signoff_rel8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rel7``
+     - ``rel8``
+   * - Setup at ss
+     - +0.229 ns
+     - +0.282 ns
+   * - Hold at ff (func and shift)
+     - +0.079 ns
+     - +0.069 ns
+   * - Worst register clock pin at tt (limit 150 ps, target 135 ps)
+     - 147.49 ps
+     - 133.81 ps (``spare_x5_y12_dff``)
+   * - Core port registers from the mean, ss / tt / ff (target 0.40 ns at ss)
+     - 0.463 / 0.254 / 0.183 ns
+     - 0.297 / 0.176 / 0.119 ns
+   * - Power on the workload
+     - 146.56 mW
+     - 148.37 mW
+   * - Cells placed, area
+     - 59,547, 759,511 um2
+     - 59,944, 761,107 um2
+
+The clock-pin slew meets its target by 1.2 ps, less than the 2 ps that detailed routing moved it
+between two machines on release 1.1. The worst pin is a spare flop that the final ECO moved to a leaf
+further away.
+
+Not run, at the time of this record: A1's sign-off, the own checks (running when this was written), the
 shift crossings after the new SDC on ``rel8``, the worst-path tables (``make release-paths``), the
 clock-pin slew at each corner (``make clock-slew``), the views and the repeatability comparison on
 ``rel8``.

@@ -87,3 +87,8 @@ rel8_part1,de697dc then caf4ad4,release run from an empty build folder (make sig
 a1_resume_rel7,caf4ad4 (resume test on rel7's A0),A1 ECO stopped on purpose and resumed (make a1-resume-selftest; 4 threads),0.229,0.000,0.083 (ff),,0 router violations,59547 placed (no cell added),759511,"DRT-1231 on _15779_/C (A1_TEST_BLOCK_PIN) with exit code 3; session 2 resumed and routed with 0 violations; DEF and netlist equal rel7's A1; the resume path's a0_vias fault fixed; 140 s + 540 s; with the hook off the target fails as it must"
 rel8_part2,0006865 (the same build folder as rel8_part1),"release run, tree stage to the second routed pass (8 threads)",0.146 (8_drt extracted),0.000,0.000 (ff 8_drt extracted),0,0 router violations,,,"tree stage: 67 leaf buffers moved to their pins, 16 near buffers, 102 registers over 0.30 ns late (estimate, 221 in rel7); first pass raised 31 leaves from 0.25 ns late straight onto the net above (clknet_5_11_0 9 to 23 loads, a 1.4 mm wire from leaf 378): estimate -0.283..+0.221 ns, but on its routes the second pass found -0.391..+0.753 ns with untouched leaves 0.4-0.5 ns late; stopped in the second pass"
 rel8_part3,0874291 (the same build folder),"release run, first routed pass to the final targeted ECO (8 threads)",0.298 (second pass extracted),0.000,0.085 (ff second pass extracted),0,0 router violations,,,"first pass leaf step -0.448..+0.736 to -0.288..+0.354 ns (estimate, 10 leaves raised); second pass found -0.348..+0.960 ns on the routes and left +0.723 ns (estimate) on top-edge spares; 17 and 5 nets unrouted only because a pin left them; final targeted ECO moved 5 spares but left two at +0.601 ns and stopped on two loadless near-buffer nets"
+rel8,65cd496 (the same build folder; final targeted ECO to final database and A1 ECO),"release run, last part (8 threads)",0.282,0.000,0.069 (ff),0,0 router violations,59944,761107,"final targeted ECO moved 7 spares from over +0.40 ns (latest estimate +0.447 ns, u_checker.near_sig_a[27]_reg); A1 ECO one session, 0 router violations"
+signoff_rel8,65cd496,A0 sign-off of the release run (make signoff RECORD=--record),0.282,0.000,0.069,,0,59944 placed,761107,"SIGNOFF FAIL: 27 passed, crossings failed on the static entry for u_ring_reset_sync.reset_stage2_reg to scan_out, which now goes through scan_lockup_7_1; clock slew 133.81 ps at tt (spare_x5_y12_dff); core port skew 0.297/0.176/0.119 ns at ss/tt/ff; power 148.37 mW; drc lvs ir clean"
+so_cross_rel8,9ab4b3c (rel8's layout),sign-off crossings alone with the corrected entry (--only crossings),,,,,,,,"PASS 9 of 9"
+ci_9ab4,9ab4b3c (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 897 s
+ci_4413,4413f0c (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 885 s
