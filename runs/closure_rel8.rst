@@ -185,7 +185,11 @@ The clock-pin slew meets its target by 1.2 ps, less than the 2 ps that detailed 
 between two machines on release 1.1. The worst pin is a spare flop that the final ECO moved to a leaf
 further away.
 
-Not run, at the time of this record: A1's sign-off, the own checks (running when this was written), the
+Not run, at the time of this record: The own checks ran in ``make signoff`` after A0's sign-off and passed (``own_rel8``): scan shift
+through 8 chains, four-state reset, floorplan and spares (414 islands, 3.27%), and the clock check at
+ss and ff, where every core register lies within 0.5 ns of the mean (spread 0.718 ns at ss) and the
+least macro room is 0.343 ns rising and 0.342 ns falling at ss. Not run, at the time of this record:
+A1's sign-off (running), the
 shift crossings after the new SDC on ``rel8``, the worst-path tables (``make release-paths``), the
 clock-pin slew at each corner (``make clock-slew``), the views and the repeatability comparison on
 ``rel8``.

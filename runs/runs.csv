@@ -92,3 +92,4 @@ signoff_rel8,65cd496,A0 sign-off of the release run (make signoff RECORD=--recor
 so_cross_rel8,9ab4b3c (rel8's layout),sign-off crossings alone with the corrected entry (--only crossings),,,,,,,,"PASS 9 of 9"
 ci_9ab4,9ab4b3c (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 897 s
 ci_4413,4413f0c (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 885 s
+own_rel8,65cd496,own checks on rel8's A0 (in make signoff),,,,,,,,"scan sim 8 chains PASS; reset xsim PASS; floorplan PASS (382 windows 414 islands 3.27% 48.2%); clock check PASS at ss (spread 0.718 ns; macro room 0.343 rising 0.342 falling) and ff (room 0.243 / 3.433)"
