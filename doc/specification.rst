@@ -763,6 +763,16 @@ came 0.4 to 0.5 ns late, which the step's Steiner estimate had not shown. A net 
 unroutes it and routes it again with the other changed nets. In ``rel7``'s final targeted ECO such a
 wire had made a short that only sign-off found.
 
+The final targeted ECO times the second pass's extraction once more and moves each spare flop more
+than 0.40 ns late of the register mean at ss to another leaf within 400 um. Only spares move, since
+they drive nothing and no hold path changes with their clock. A leaf's clock slew grows with the span
+of its pins (the half-perimeter of their box): in ``rel8`` leaves of 235 to 320 um came to 94 to
+107 ps at tt, and the leaf that took three spares from up to 282 um away spanned 567 um and gave the
+worst clock pins, 133.8 ps. A spare therefore goes to the leaf of least span among those that bring it
+within 0.30 ns of the mean and keep the span within 350 um, then to the leaf of least span among those
+that bring it within 0.40 ns, and only then to the leaf that brings it nearest the mean. The window
+comes before the span: the top-edge spares have no leaf within 350 um that is early enough.
+
 Macro clock tolerances
 ~~~~~~~~~~~~~~~~~~~~~~
 

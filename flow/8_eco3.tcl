@@ -129,8 +129,25 @@ mark "long nets split"
 # one tree level higher: on rel7 that took u_checker.near_sig_a[16]_reg's
 # fanout to +0.015 ns of hold at ff, and the spares' long branches on the
 # trunk net clknet_7_43 to 1.66 ns of slew at ss.
+#
+# The leaf is chosen by its span as well. In rel8 the first form took the
+# leaf that brought each spare nearest the mean, so three spares 245 to
+# 282 um apart joined clknet_leaf_370, whose pins then spanned 567 um
+# (half-perimeter of their box), and its pins were the worst clock pins
+# of sign-off at 133.8 ps at tt; the next two were the other two leaves
+# that took spares (474 um, 121.6 ps; 443 um, 113.1 ps). Leaves of 235 to
+# 320 um stood at 94 to 107 ps. So a spare goes to the leaf of least span
+# among those that bring it within 0.30 ns of the mean and keep the span
+# within 350 um; failing that, to the leaf of least span among those that
+# bring it within the 0.40 ns guard, whatever their span; and only failing
+# both, to the one nearest the mean. The window comes first: a trial that
+# chose by span before the guard left three top-edge spares of rel8 at
+# +0.60 ns, past the window, on leaves of 209 to 214 um. The last two
+# cases are counted and printed.
 set window 0.5e-9
 set guard 0.40e-9
+set leaf_aim 0.30e-9
+set leaf_span_um 350.0
 set leaf_reach_um 400.0
 set leaf_tries 10
 sta::worst_slack_cmd max
@@ -171,7 +188,20 @@ proc prune_clock_chain {net} {
         }
     }
 }
+# Half-perimeter of the box of a net's pins and one more point
+proc pin_span {net x y} {
+    set xs [list $x]
+    set ys [list $y]
+    foreach iterm [$net getITerms] {
+        lassign [lrange [$iterm getAvgXY] 1 2] px py
+        lappend xs $px
+        lappend ys $py
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 set moved_spares 0
+set over_span_spares 0
 set late 0
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -199,18 +229,49 @@ foreach pin [all_registers -clock_pins] {
         }
     }
     set home [$iterm getNet]
-    set best [list [expr {abs($time - $mean)}] $home]
+    set offset [expr {abs($time - $mean)}]
+    # Each trial: offset from the mean, span with the spare, net, arrival
+    set trials {}
     foreach candidate [lrange [lsort -integer -index 0 $near] 0 [expr {$leaf_tries - 1}]] {
-        reconnect_input $iterm [lindex $candidate 1]
+        set net [lindex $candidate 1]
+        set span [pin_span $net $x $y]
+        reconnect_input $iterm $net
         sta::worst_slack_cmd max
         set trial [scene_clock_arrival $pin $macro_clock_name slow]
-        if {$trial ne "" && abs($trial - $mean) < [lindex $best 0]} {
-            set best [list [expr {abs($trial - $mean)}] [lindex $candidate 1] $trial]
+        if {$trial ne "" && abs($trial - $mean) < $offset} {
+            lappend trials [list [expr {abs($trial - $mean)}] $span $net $trial]
         }
     }
-    reconnect_input $iterm [lindex $best 1]
+    set span_limit [expr {$leaf_span_um * $dbu}]
+    set aimed {}
+    set guarded {}
+    foreach trial $trials {
+        if {[lindex $trial 0] <= $guard} {
+            lappend guarded $trial
+            if {[lindex $trial 0] <= $leaf_aim && [lindex $trial 1] <= $span_limit} {
+                lappend aimed $trial
+            }
+        }
+    }
+    set best [list $offset 0 $home $time]
+    set rule ""
+    if {[llength $aimed] > 0} {
+        set best [lindex [lsort -integer -index 1 $aimed] 0]
+        set rule "least span within [format %.2f [expr {$leaf_aim * 1e9}]] ns"
+    } elseif {[llength $guarded] > 0} {
+        set best [lindex [lsort -integer -index 1 $guarded] 0]
+        set rule "least span within the guard"
+    } elseif {[llength $trials] > 0} {
+        set best [lindex [lsort -real -index 0 $trials] 0]
+        set rule "nearest the mean, none within the guard"
+    }
+    if {[lindex $best 1] > $span_limit} {
+        incr over_span_spares
+        append rule [format ", OVER the span of %.0f um" $leaf_span_um]
+    }
+    reconnect_input $iterm [lindex $best 2]
     sta::worst_slack_cmd max
-    if {[lindex $best 1] eq $home} {
+    if {[lindex $best 2] eq $home} {
         puts [format "eco3: %s left at %+.3f ns, no leaf within %.0f um brings it nearer" $name \
             [expr {($time - $mean) * 1e9}] $leaf_reach_um]
     } else {
@@ -223,13 +284,15 @@ foreach pin [all_registers -clock_pins] {
         }
         prune_clock_chain $home
         incr moved_spares
-        puts [format "eco3: %s from %+.3f to %+.3f ns of the register mean, on %s" $name \
-            [expr {($time - $mean) * 1e9}] [expr {([lindex $best 2] - $mean) * 1e9}] [[lindex $best 1] getName]]
+        puts [format "eco3: %s from %+.3f to %+.3f ns of the register mean, on %s (span %.0f um; %s)" $name \
+            [expr {($time - $mean) * 1e9}] [expr {([lindex $best 3] - $mean) * 1e9}] [[lindex $best 2] getName] \
+            [expr {[lindex $best 1] / double($dbu)}] $rule]
     }
 }
 check_clock_loads
 dict set figures late_registers $late
 dict set figures moved_spares $moved_spares
+dict set figures over_span_spares $over_span_spares
 
 mark "late registers"
 

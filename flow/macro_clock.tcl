@@ -605,7 +605,11 @@ proc balance_register_leaves {pass} {
             set trial [dict get [leaf_errors $pins $means] slow]
         }
         if {[llength $undos] == 0} {
-            puts "leaves: [$buffer getName] left at [format %+.3f [expr {$error * 1e9}]] ns, raised no higher"
+            if {$error <= $::leaf_late_limit} {
+                puts "leaves: [$buffer getName] now at [format %+.3f [expr {$error * 1e9}]] ns after earlier raises, within the limit, left"
+            } else {
+                puts "leaves: [$buffer getName] left at [format %+.3f [expr {$error * 1e9}]] ns, raised no higher"
+            }
             continue
         }
         set steps 0

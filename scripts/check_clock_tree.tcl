@@ -262,6 +262,13 @@ foreach clock [lsort [array names register_times]] {
         [expr {$low * 1e9}] [expr {$mean * 1e9}] [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
     puts [format "figure %s_%s_insertion_ns %.3f" $clock $check_corner [expr {$mean * 1e9}]]
     puts [format "figure %s_%s_skew_ns %.3f" $clock $check_corner [expr {($high - $low) * 1e9}]]
+    # The register farthest from the mean, either side: the figure that
+    # the register window is held to
+    set far [lindex [lsort -real -decreasing -index 0 [lmap item $times {
+        list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1] [expr {[lindex $item 0] - $mean}]}]] 0]
+    puts [format "figure %s_%s_window_ns %.3f" $clock $check_corner [expr {[lindex $far 0] * 1e9}]]
+    puts [format "clock check: %s farthest register from the mean %s at %+.3f ns" $clock [lindex $far 1] \
+        [expr {[lindex $far 2] * 1e9}]]
 
     set outliers {}
     foreach item $times {
