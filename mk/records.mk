@@ -6,9 +6,13 @@ OUT ?= $(REPORTS)
 SLEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RELEASE_PATHS = python3 scripts/release_paths.py
 CLOCK_SLEW = openroad -no_init -no_splash -exit scripts/clock_pin_slew.tcl
+SHIFT_CROSSINGS = openroad -no_init -no_splash -exit scripts/shift_crossings.tcl
+CROSS_SDC ?= constraints/shift.sdc
+CROSS_NAME ?= shift
 RECORD_SELFTEST = $(OUT)/records_selftest
 
-.PHONY: release-paths release-paths-selftest clock-slew clock-slew-selftest
+.PHONY: release-paths release-paths-selftest clock-slew clock-slew-selftest \
+    shift-crossings shift-crossings-selftest
 
 # Worst setup and hold endpoints, clock pin slew and port-register skew
 # of a sign-off run, as reStructuredText tables. It reads the clock pin
@@ -29,15 +33,16 @@ clock-slew:
 	done
 
 # Show the tables passing on the sign-off run, then failing on a
-# truncated setup report, a missing hold report and a line that no rule
-# reads. Each bad folder links every other file to the run's own.
+# truncated setup report, a missing hold report, a line that no rule
+# reads, and an unknown line in a latch path's time borrowing block. Each bad folder links every other file to the run's own.
 release-paths-selftest:
 	@rm -rf $(RECORD_SELFTEST)/paths && mkdir -p $(RECORD_SELFTEST)/paths
 	$(RELEASE_PATHS) $(RECORD_SIGNOFF) --slew $(OUT) --output $(RECORD_SELFTEST)/paths/good.rst
 	@failed=0; run=$(abspath $(RECORD_SIGNOFF)); \
 	for fault in 'truncated:func/ss_100C_1v60/setup.rpt:ends before its slack line' \
 	    'missing:shift/ff_n40C_1v95/hold.rpt:no report' \
-	    'unparsed:func/ff_n40C_1v95/hold.rpt:cannot parse line'; do \
+	    'unparsed:func/ff_n40C_1v95/hold.rpt:cannot parse line' \
+	    'borrow:func/ss_100C_1v60/setup.rpt:cannot parse line in the time borrowing block'; do \
 	    bad=$${fault%%:*}; rest=$${fault#*:}; report=$${rest%%:*}; message=$${rest#*:}; \
 	    folder=$(RECORD_SELFTEST)/paths/$$bad; \
 	    mkdir -p $$folder && cp -rs $$run/timing $$folder/ && ln -s $$run/report.json $$folder/; \
@@ -47,6 +52,10 @@ release-paths-selftest:
 	        truncated) head -n $$((lines / 2)) $$run/timing/$$report > $$folder/timing/$$report;; \
 	        unparsed) { head -n 20 $$run/timing/$$report; echo '  0.1000 slack (GUESSED)'; \
 	            tail -n +21 $$run/timing/$$report; } > $$folder/timing/$$report;; \
+	        borrow) grep -q '^Time Borrowing Information$$' $$run/timing/$$report \
+	            || { echo "release-paths self-test: $$report has no time borrowing block"; exit 1; }; \
+	            sed '/^Time Borrowing Information$$/a open edge guessed    0.1000' $$run/timing/$$report \
+	            > $$folder/timing/$$report;; \
 	    esac; \
 	    if $(RELEASE_PATHS) $$folder --slew $(OUT) > $$folder.log 2>&1; then \
 	        echo "release-paths self-test: $$bad passed"; failed=1; \
@@ -68,3 +77,37 @@ clock-slew-selftest:
 	    $(CLOCK_SLEW) > $(RECORD_SELFTEST)/slew/cut.log 2>&1
 	grep '^clock slew: FAIL .* has no parasitics' $(RECORD_SELFTEST)/slew/cut.log
 	@echo "clock-slew self-test: the cut parasitics failed"
+
+# Crossing slacks between the two clocks in scan shift, at each corner,
+# on the sign-off's own layout and parasitics, one corner a session.
+# CROSS_SDC names the constraints (CROSS_NAME tags the reports), so that
+# an earlier release's shift constraints can be timed on the same layout.
+shift-crossings:
+	@mkdir -p $(OUT)
+	@for corner in $(SLEW_CORNERS); do \
+	    log=$(OUT)/crossings_$(CROSS_NAME)_$$corner.log; \
+	    CROSS_SIGNOFF=$(RECORD_SIGNOFF) CROSS_CORNER=$$corner SHIFT_SDC=$(CROSS_SDC) \
+	        CROSS_REPORT=$(OUT)/crossings_$(CROSS_NAME)_$$corner.tsv \
+	        $(SHIFT_CROSSINGS) > $$log 2>&1 || { grep '^shift crossings' $$log || tail -5 $$log; exit 1; }; \
+	    grep '^shift crossings: .* worst' $$log; \
+	done
+
+# Show the crossing script failing on parasitics cut after their first
+# 200 nets, and on constraints that make the two clocks asynchronous, so
+# that no crossing is timed
+shift-crossings-selftest:
+	@rm -rf $(RECORD_SELFTEST)/crossings && mkdir -p $(RECORD_SELFTEST)/crossings/signoff/parasitics
+	ln -s $(abspath $(RECORD_SIGNOFF))/layout $(RECORD_SELFTEST)/crossings/signoff/layout
+	awk '/^\*D_NET/ { nets++ } nets > 200 { exit } { print }' $(RECORD_SIGNOFF)/parasitics/tt_025C_1v80.spef \
+	    > $(RECORD_SELFTEST)/crossings/signoff/parasitics/tt_025C_1v80.spef
+	! CROSS_SIGNOFF=$(RECORD_SELFTEST)/crossings/signoff CROSS_CORNER=tt_025C_1v80 \
+	    CROSS_REPORT=$(RECORD_SELFTEST)/crossings/cut.tsv \
+	    $(SHIFT_CROSSINGS) > $(RECORD_SELFTEST)/crossings/cut.log 2>&1
+	grep '^shift crossings: FAIL .* clock net drivers have no parasitics' $(RECORD_SELFTEST)/crossings/cut.log
+	{ cat constraints/shift.sdc; echo 'set_clock_groups -asynchronous -group core_clk -group ring_clk'; } \
+	    > $(RECORD_SELFTEST)/crossings/asynchronous.sdc
+	! CROSS_SIGNOFF=$(RECORD_SIGNOFF) CROSS_CORNER=tt_025C_1v80 SHIFT_SDC=$(RECORD_SELFTEST)/crossings/asynchronous.sdc \
+	    CROSS_REPORT=$(RECORD_SELFTEST)/crossings/asynchronous.tsv \
+	    $(SHIFT_CROSSINGS) > $(RECORD_SELFTEST)/crossings/asynchronous.log 2>&1
+	grep '^shift crossings: FAIL no crossing from ring_clk to core_clk' $(RECORD_SELFTEST)/crossings/asynchronous.log
+	@echo "shift-crossings self-test: both bad inputs failed"

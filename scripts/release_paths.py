@@ -19,7 +19,13 @@ SUMMARY_LINE = re.compile(
     r"(clock \S+ \((?:rise|fall) edge\)|clock source latency|clock network delay \((?:propagated|ideal)\)"
     r"|input external delay|output external delay|data arrival time|data required time"
     r"|clock uncertainty|inter-clock uncertainty|clock reconvergence pessimism"
-    r"|library (?:setup|hold|recovery|removal) time|max_delay|min_delay|slack \((?:MET|VIOLATED)\))$")
+    r"|library (?:setup|hold|recovery|removal) time|max_delay|min_delay|time borrowed from endpoint"
+    r"|time given to startpoint|slack \((?:MET|VIOLATED)\))$")
+# The block that report_checks prints after a path into a latch
+BORROW_HEADER = "Time Borrowing Information"
+BORROW_LINE = re.compile(
+    rf"^(\S+ nominal pulse width|clock latency difference|library setup time|CRPR difference"
+    rf"|max time borrow|actual time borrow)\s+({NUMBER})$")
 HEADER_LINE = re.compile(r"^Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description$")
 POINT_LINE = re.compile(r"^(Startpoint|Endpoint): (\S+)(?: \((.+)\))?$")
 NOTE_LINE = re.compile(r"^\s+\((.+)\)$")
@@ -61,6 +67,7 @@ def read_paths(path, path_type):
     paths = []
     current = None
     pending_note = None
+    borrow = None
     for number, line in enumerate(need(path).read_text().splitlines(), 1):
         where = f"{path}:{number}"
         text = line.rstrip()
@@ -68,6 +75,19 @@ def read_paths(path, path_type):
             continue
         if text.startswith("[WARNING "):
             continue
+        if text.strip() == BORROW_HEADER:
+            if current is not None or not paths:
+                raise Failure(f"{where}: time borrowing block inside or before a path")
+            borrow = paths[-1]
+            continue
+        if borrow is not None and not POINT_LINE.match(text):
+            item = BORROW_LINE.match(text.strip())
+            if not item:
+                raise Failure(f"{where}: cannot parse line in the time borrowing block: {text.strip()}")
+            if item.group(1) == "actual time borrow":
+                borrow["borrow"] = float(item.group(2))
+            continue
+        borrow = None
         point = POINT_LINE.match(text)
         if point:
             kind, name, note = point.groups()
