@@ -196,10 +196,12 @@ specification only.
        0.10 ns at ss and 0.05 ns at ff (specification, *Macro clock tolerances*), and the tree
        stage, the routed step and the clock check read them. ``u_sig_a1`` ``clk1`` may come 0.15 ns
        late at ss. The offset is still measured against the mean of all registers
-     - Holds with little margin. Path A's read clocks landed 0.81 to 0.86 ns ahead at ss, and its
-       fold loop is the worst path of the block at +0.170 ns (``u_sig_a1`` ``dout1[15]`` to
-       ``u_fold_a/w_data[0]``, run ``signoff_rel2b``). A pin at the edge of the tolerance would keep
-       about 0.1 ns (estimate, from the slack's change with the offset)
+     - Holds (release run ``rel9``, own checks ``own_rel9``, sign-off ``signoff_rel9``): every macro
+       clock pin is within its derived tolerance at ss and ff, with at least 0.351 ns of room on the
+       rising edge at ss, and the fold read loop is the worst setup path at +0.320 ns (``u_sig_b1``
+       ``dout1[25]`` to ``u_fold_b/w_data[20]``). The offset is still measured against the mean of
+       all registers, and the tolerances come from ``rel7``'s slacks. Earlier: +0.170 ns in
+       ``signoff_rel2b``
    * - 8
      - The offset is built and checked on rising edges, but the fold reads launch on the falling edge.
        The macro branches have fewer buffers than the register tree, so their falling edges are
@@ -207,9 +209,10 @@ specification only.
      - low
      - The clock check holds each macro pin's falling edge to a limit derived from the read path's
        slack, and its self-test fails a pin whose falling edge alone is late (``rel7``)
-     - Fails as a check. At ss the signature read clocks' falling edges are 0.03 to 0.15 ns less early
-       than their rising edges (``u_sig_b0`` ``clk1`` 1.66 ns rising, 1.51 ns falling), and the
-       registers' high time is 0.27 ns short. Timed on the rel2 database with the slow views
+     - Holds (``own_rel9``): every macro pin's falling edge is within its limit at ss and ff, with at
+       least 0.348 ns of room at ss; the check's self-test fails a late falling edge. The first
+       finding stands as the reason: at ss the signature read clocks' falling edges were 0.03 to
+       0.15 ns less early than their rising edges on the rel2 database
    * - 9
      - The flow corrects each macro tap once and never checks the result. Path B's read clocks were
        hung on the early net of the moved east branch (``clkbuf_3_7_0_clk_buffered_regs_early_net``)
@@ -257,10 +260,13 @@ specification only.
        way, and the shift SDC times both directions with it. A chain that ends in the ring domain
        closes with a lockup latch. The functional crossings capture nothing in shift and are off
        its hold check, so a capture cycle must pulse one clock at a time.
-     - On ``rel7``'s layout with the new SDC, ring-to-core hold went from +0.159 to -1.291 ns at ff
-       before the exception, and only ``scan_out[7]`` failed after it (-0.950 ns at ff,
-       ``so_timing_shift_rel7``), which the new latch serves. Not yet signed off on a run that has
-       the latch
+     - Holds (``signoff_rel9``, both modes and corners; ``make shift-crossings``, runs
+       ``crossings_rel7`` and ``crossings_rel9``). With the bound, the crossings still on the hold
+       check are the two lockup latches' hops, at +18.891 ns and more; the setup crossings keep
+       +6.478 ns at ss. The functional crossings off the check would need up to 1.55 ns at ss
+       (``crossings_old_sdc_rel9``), which is why capture must pulse one clock at a time. Before the
+       bound, with release 1.1's shift constraints on its own layout, ring-to-core hold was +0.159 ns
+       at ff
    * - 13
      - Scan chains run through the fold, list writer and checker registers next to the macros. If one
        of them hangs on a macro's early tap or a moved branch, its shift link to a neighbour on the

@@ -111,17 +111,17 @@ clock pin.
      - at tt
      - at ff
    * - ``clk``
-     - 4.328 ns
-     - 2.449 ns
-     - 1.626 ns
+     - 4.381 ns
+     - 2.481 ns
+     - 1.645 ns
    * - ``ring_clk``
-     - 4.588 ns
-     - 2.498 ns
-     - 1.629 ns
+     - 4.491 ns
+     - 2.437 ns
+     - 1.596 ns
 
-The figures come from the views of the release run of A0 (``rel7``, run ``views_rel7``). A1's views of
-the same run give the same figures within 0.005 ns (``clk`` 4.323, 2.447 and 1.625 ns; ``ring_clk``
-4.592, 2.500 and 1.630 ns). They are the mean arrival of
+The figures come from the views of the release run of A0 (``rel9``, run ``views_rel9``). A1's views of
+the same run give the same figures within 0.006 ns (``clk`` 4.387, 2.484 and 1.646 ns; ``ring_clk``
+4.488, 2.436 and 1.595 ns). They are the mean arrival of
 each clock at its registers, from an ideal edge at the port with extracted parasitics, one corner a
 session. ``make views`` writes them to
 ``clock_insertion_CORNER.txt`` beside the views, and they also lie inside the Liberty models' arcs.

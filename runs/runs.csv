@@ -93,3 +93,17 @@ so_cross_rel8,9ab4b3c (rel8's layout),sign-off crossings alone with the correcte
 ci_9ab4,9ab4b3c (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 897 s
 ci_4413,4413f0c (clean clone),CI (make ci THREADS=8; empty HOME),,,,,,,,passed in 885 s
 own_rel8,65cd496,own checks on rel8's A0 (in make signoff),,,,,,,,"scan sim 8 chains PASS; reset xsim PASS; floorplan PASS (382 windows 414 islands 3.27% 48.2%); clock check PASS at ss (spread 0.718 ns; macro room 0.343 rising 0.342 falling) and ff (room 0.243 / 3.433)"
+eco3_span_rel8,2ac286d (working copy),"final targeted ECO with the span rule on a copy of rel8's second pass, to GDS (4 threads)",0.282,0.000,0.069 (ff),,0 router violations,,,"first form chose by span before the guard and left spare_x2/x3/x4_y17 at +0.60 ns (stopped); final form: worst clock pin 121.58 ps at tt (clknet_leaf_378, span 466 um) against rel8's 133.81 ps (leaf 370, 567 um); own clock check PASS, window 0.429 ns at ss (u_checker.near_sig_a[24]_reg)"
+clock_slew_rel8,de697dc's scripts/clock_pin_slew.tcl,clock pin slew on signoff_rel8 (make clock-slew; 400 pins at tt),,,,,,,,"worst 210.41/133.81/99.07 ps at ss/tt/ff at spare_x5_y12_dff (leaf 370); spare_x28_y6_dff 106.8 ps at tt; the three worst leaves are the three that 8_eco3 gave spares"
+rel9,9f1787e then 2ac286d (moved during 8_drt; no stage that had run reads the changed files),"release run from an empty build folder: make signoff RECORD=--record (8 threads)",0.320,0.000,0.055 (ff),0,0 router violations,59984,761394,"exit 0 after 10340 s; GDS after 2 h 02 min; place 9 min scan 2 cts 5 grt 4 drt 38 eco 33 eco2 21 eco3 8 finish 1; 8_eco3 moved 9 spares within 350 um, left 12 functional registers at +0.401..+0.496 ns"
+signoff_rel9,2ac286d (rel9's A0),A0 sign-off (recorded),0.320,0.000,0.055,,0,41384 synth / 59984 placed,761394,"SIGNOFF PASS: 28 passed (lock n/a outside the workspace, see so_lock_rel9); clock slew 113.79 ps at tt (spare_x28_y6_dff); core port skew 0.358/0.212/0.137 ns at ss/tt/ff; power 148.58 mW; ir 1.23%"
+own_rel9,2ac286d (rel9's A0),own checks on A0 (in make signoff),,,,,,,,"scan sim 8 chains PASS; reset xsim 884 PASS; floorplan PASS (382 windows 414 islands 3.26% 48.2%); clock check PASS at ss (window 0.490 ns at u_checker.near_sig_a[24]_reg, -0.327..+0.490; macro rise room 0.351 fall room 0.348) and ff (window 0.172)"
+a1_rel9,2ac286d,A1 ECO on rel9's A0,0.307,0.000,0.054 (ff),,0 router violations,59984 placed (no cell added),761394,"spares 2 and 27; 80 nets touched; one route session; 0 antenna nets; li1 137 vias moved, 1 pad restored, 0 changes left; 359 s"
+signoff_a1_rel9,2ac286d,A1 sign-off (recorded),0.307,0.000,0.054,,0,41554 synth / 59984 placed,761394,"SIGNOFF PASS: 29 passed incl. equiv frozen drc lvs slack electrical; power 148.72 mW; spare count PASS (2 and 27); layout XOR empty on 32 layers"
+so_lock_rel9,2ac286d (project checkout),signoff run --only lock for tile_binner and tile_binner_a1,,,,,,,,"PASS 2 of 2 each; the release clone had no locked limits beside it, so its sign-offs list lock as not applicable"
+views_rel9,2ac286d,make views on rel9's A0 and A1,,,,,,,,"clk 4.381/2.481/1.645 ns and ring_clk 4.491/2.437/1.596 ns at ss/tt/ff on A0; A1 within 0.006 ns; 627 s"
+clock_slew_rel9,2ac286d,make clock-slew on signoff_rel9,,,,,,,,"worst 173.36/113.79/82.88 ps at ss/tt/ff, spare_x28_y6_dff on clknet_leaf_421"
+crossings_rel9,453bf57's script on signoff_rel9 (2ac286d's shift constraints),make shift-crossings,,,,,,,,"ring to core setup +6.478/+7.511/+7.870, hold +19.958/+19.196/+18.946 (1 endpoint); core to ring setup +16.107/+17.160/+17.616, hold +19.236/+18.983/+18.891 (1 endpoint), ss/tt/ff"
+crossings_rel7,453bf57's script on signoff_rel7,make shift-crossings with release 1.1's shift constraints (CROSS_SDC),,,,,,,,"ring to core hold +0.979/+0.352/+0.159, core to ring hold +3.023/+0.804/+0.100, ring to core setup +27.439/+28.609/+29.025, core to ring setup +15.960/+17.072/+17.551 at ss/tt/ff"
+crossings_old_sdc_rel9,453bf57's script on signoff_rel9,make shift-crossings with release 1.1's shift constraints,,,,,,,,"core to ring hold -1.554/-1.501/-1.516 (u_ring.ack_toggle_reg to u_ack_sync stage 1 D, off the check in this release's shift constraints); ring to core hold +0.490/+0.108/+0.029"
+release_paths_rel9,453bf57,make release-paths RECORD_RUN=signoff_rel9,0.320,,0.055,,,,,"first try stopped on a line it could not parse ('time borrowed from endpoint', the new lockup latch's path); the parser now reads the time borrowing block, and its self-test fails an unknown line there"

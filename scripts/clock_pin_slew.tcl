@@ -24,66 +24,13 @@ set signoff_dir [file normalize $::env(SLEW_SIGNOFF)]
 set corner $::env(SLEW_CORNER)
 set mode [expr {[info exists ::env(SLEW_MODE)] ? $::env(SLEW_MODE) : "func"}]
 set count [expr {[info exists ::env(SLEW_COUNT)] ? $::env(SLEW_COUNT) : 10}]
-set roles {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast}
-if {![dict exists $roles $corner]} {
-    stop "corner $corner is none of [dict keys $roles]"
-}
-
 # Remove an earlier report, so that a failed run leaves none behind
 file delete $::env(SLEW_REPORT)
 
-# Find the sign-off's layout and parasitics
-set odb $signoff_dir/layout/final.odb
-set spef $signoff_dir/parasitics/$corner.spef
-set cell_lib $cell_lib_dir/lib/sky130_fd_sc_hd__$corner.lib
-set sdc $root/constraints/$mode.sdc
-foreach file [list $odb $spef $cell_lib $sram_lib $sdc] {
-    if {![file exists $file]} {
-        stop "no file $file"
-    }
-}
-
-# Take the hierarchy divider from the SPEF header
-set channel [open $spef]
-set divider ""
-while {[gets $channel line] >= 0 && $divider eq ""} {
-    regexp {^\*DIVIDER\s+(\S)} $line -> divider
-    if {[regexp {^\*D_NET} $line]} {
-        break
-    }
-}
-close $channel
-if {$divider eq ""} {
-    stop "no *DIVIDER in the header of $spef"
-}
-
-proc load_parasitics {} {
-    sta::set_path_divider $::divider
-    read_spef $::spef
-    sta::set_path_divider /
-}
-
 # Load one corner, as the sign-off times it
-read_liberty $cell_lib
-read_liberty $sram_lib
-read_db $odb
-load_parasitics
+source $root/scripts/signoff_corner.tcl
+set odb [load_signoff_corner $signoff_dir $corner $mode $root/constraints/$mode.sdc]
 puts "clock slew: $corner $mode, layout $odb, parasitics $spef"
-
-# Read the mode's constraints with the sign-off's corner settings
-set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-set here [pwd]
-cd $root
-source $sdc
-cd $here
-set_propagated_clock [all_clocks]
-
-# Read the parasitics again, since the SDC's arrival query keeps each
-# net's reduced model from before its loads were set
-load_parasitics
 
 # List the drivers that have no parasitics
 sta::redirect_string_begin

@@ -29,57 +29,14 @@ foreach name {CROSS_SIGNOFF CROSS_CORNER CROSS_REPORT} {
 set signoff_dir [file normalize $::env(CROSS_SIGNOFF)]
 set corner $::env(CROSS_CORNER)
 set sdc [file normalize [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$root/constraints/shift.sdc"}]]
-set roles {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast}
-if {![dict exists $roles $corner]} {
-    stop "corner $corner is none of [dict keys $roles]"
-}
 file delete $::env(CROSS_REPORT)
 
-set odb $signoff_dir/layout/final.odb
-set spef $signoff_dir/parasitics/$corner.spef
-set cell_lib $cell_lib_dir/lib/sky130_fd_sc_hd__$corner.lib
-foreach file [list $odb $spef $cell_lib $sram_lib $sdc] {
-    if {![file exists $file]} {
-        stop "no file $file"
-    }
-}
-
-set channel [open $spef]
-set divider ""
-while {[gets $channel line] >= 0 && $divider eq ""} {
-    regexp {^\*DIVIDER\s+(\S)} $line -> divider
-    if {[regexp {^\*D_NET} $line]} {
-        break
-    }
-}
-close $channel
-if {$divider eq ""} {
-    stop "no *DIVIDER in the header of $spef"
-}
-proc load_parasitics {} {
-    sta::set_path_divider $::divider
-    read_spef $::spef
-    sta::set_path_divider /
-}
-
 suppress_message STA 1212
-read_liberty $cell_lib
-read_liberty $sram_lib
-read_db $odb
-load_parasitics
-puts "shift crossings: $corner, layout $odb, parasitics $spef, constraints $sdc"
-
-set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
-set ::env(SIGNOFF_MODE) shift
-set ::clock_tree_built 1
-set here [pwd]
-cd $root
-source $sdc
-cd $here
-set_propagated_clock [all_clocks]
+source $root/scripts/signoff_corner.tcl
+set odb [load_signoff_corner $signoff_dir $corner shift $sdc]
 sta::set_analysis_type_cmd on_chip_variation
-load_parasitics
+load_signoff_parasitics
+puts "shift crossings: $corner, layout $odb, parasitics $spef, constraints $sdc"
 
 # Every clock net must have parasitics, or its arrivals are guesses
 sta::redirect_string_begin
