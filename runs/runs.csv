@@ -107,3 +107,5 @@ crossings_rel9,453bf57's script on signoff_rel9 (2ac286d's shift constraints),ma
 crossings_rel7,453bf57's script on signoff_rel7,make shift-crossings with release 1.1's shift constraints (CROSS_SDC),,,,,,,,"ring to core hold +0.979/+0.352/+0.159, core to ring hold +3.023/+0.804/+0.100, ring to core setup +27.439/+28.609/+29.025, core to ring setup +15.960/+17.072/+17.551 at ss/tt/ff"
 crossings_old_sdc_rel9,453bf57's script on signoff_rel9,make shift-crossings with release 1.1's shift constraints,,,,,,,,"core to ring hold -1.554/-1.501/-1.516 (u_ring.ack_toggle_reg to u_ack_sync stage 1 D, off the check in this release's shift constraints); ring to core hold +0.490/+0.108/+0.029"
 release_paths_rel9,453bf57,make release-paths RECORD_RUN=signoff_rel9,0.320,,0.055,,,,,"first try stopped on a line it could not parse ('time borrowed from endpoint', the new lockup latch's path); the parser now reads the time borrowing block, and its self-test fails an unknown line there"
+ci_a8dc,a8dcc5d (clean clone),CI (.ci/run; empty HOME),,,,,,,,passed in 973 s
+eco3_functional_rel9,a8dcc5d (working copy; not committed),"final targeted ECO on a copy of rel9's second pass, also moving late functional registers where hold from them keeps 0.15 ns at ff and setup into them 0.30 ns at ss on the estimate (4 threads)",,,,,,,,"moved 9 of 12 u_checker.near_sig_a registers to +0.198..+0.287 ns (estimate); near_sig_a[24] (+0.496), [27] (+0.488), [23] (+0.458) and [12] (+0.470) found no leaf within the aim, the span and the slack floors, so the window would stay about 0.49 ns; 8 of the moves piled onto clknet_leaf_370; its route session was still in pin access after 40 min and was stopped"
