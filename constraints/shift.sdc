@@ -53,12 +53,14 @@ set_timing_derate -late 1.05 -net_delay
 
 # The SRAMs have a typical view only, derated as in the functional mode.
 set macro_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set macro_late 2.0
+set macro_late 2.1
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne "slow"} {
     set macro_late 1.10
 }
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late $macro_late -cell_delay $macro_cells
+set_timing_derate -late $macro_late -cell_check $macro_cells
+set_timing_derate -early 0.90 -cell_check $macro_cells
 
 # Scan chains
 set core_ref [at_mean_arrival core_clk]

@@ -247,7 +247,7 @@ module tbin_bank_ctrl (
     end
   end
 
-  assign bin_open = any_bin & bin_en;
+  assign bin_open = any_bin;
   assign bin_bank = state1 == BIN;
   assign bin_tag = bin_bank ? tag_copy1 : tag_copy0;
 

@@ -7,6 +7,7 @@ module tbin_prim_in (
   output         prim_ready,
   input  [127:0] prim_data,
 
+  input          bin_en,
   input          bin_open,
   input          bin_bank,
   output         accept,
@@ -112,7 +113,7 @@ module tbin_prim_in (
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= bin_open & (in_flight_next < IN_FLIGHT_LIMIT) & ({1'b0, skid_next} + {2'd0, ready} <= 3'd1);
+      ready <= bin_en & bin_open & (in_flight_next < IN_FLIGHT_LIMIT) & ({1'b0, skid_next} + {2'd0, ready} <= 3'd1);
     end
   end
 

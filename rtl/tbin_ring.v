@@ -40,10 +40,11 @@ module tbin_ring #(
   reg       core_error;
   reg [7:0] core_data;
 
-  localparam [1:0] PKT_FORWARD = 2'd0;
-  localparam [1:0] PKT_ERROR   = 2'd1;
-  localparam [1:0] PKT_CONSUME = 2'd2;
-  localparam [1:0] PKT_DROP    = 2'd3;
+  localparam [2:0] PKT_FORWARD = 3'd0;
+  localparam [2:0] PKT_ERROR   = 3'd1;
+  localparam [2:0] PKT_CONSUME = 3'd2;
+  localparam [2:0] PKT_DROP    = 3'd3;
+  localparam [2:0] PKT_DEFER   = 3'd4;
 
   localparam [2:0] A_IDLE   = 3'd0;
   localparam [2:0] A_RECV   = 3'd1;
@@ -114,23 +115,26 @@ module tbin_ring #(
 
   reg [2:0] access_state;
   reg       out_response;
-  reg [1:0] packet_mode;
+  reg [2:0] packet_mode;
 
   wire in_start = in_valid & (in_position == 2'd0);
   wire own_request = !in_data[7] & (in_data[4:0] == NODE_ID);
   wire node_busy = access_state != A_IDLE;
   wire sending = (access_state == A_SEND1) | (access_state == A_SEND2);
 
-  // A packet that would touch or abut a response on the output is dropped;
-  // the ring master broke the one-outstanding-request rule to cause it. So
-  // is one with no idle cycle before it, which was cut by a ring reset.
+  // A request for this node whose own slot would touch or abut a response
+  // on the output is deferred, and its error response follows that one.
+  // Other packets there are dropped, since they can't be moved from their
+  // slot. So is a packet with no idle cycle before it, which was cut by a
+  // ring reset.
   wire out_blocked = sending | out_response;
 
-  wire [1:0] header_mode = (out_blocked | prev_valid) ? PKT_DROP
-                         : !own_request ? PKT_FORWARD
+  wire [2:0] header_mode = prev_valid ? PKT_DROP
+                         : !own_request ? (out_blocked ? PKT_DROP : PKT_FORWARD)
+                         : out_blocked ? PKT_DEFER
                          : (node_busy | core_down) ? PKT_ERROR
                          : PKT_CONSUME;
-  wire [1:0] byte_mode = in_start ? header_mode : packet_mode;
+  wire [2:0] byte_mode = in_start ? header_mode : packet_mode;
 
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n)
@@ -146,11 +150,15 @@ module tbin_ring #(
   reg       ack_expected;
 
   wire consume = in_valid & (byte_mode == PKT_CONSUME);
+  wire defer = in_valid & (byte_mode == PKT_DEFER);
+  wire deferred = defer & (in_position == 2'd2);
 
+  // A deferred request's header and address arrive only after the response
+  // ahead of it has sent them, so they can share the held request.
   always @(posedge ring_clk) begin
-    if (consume & (in_position == 2'd0))
+    if ((consume | defer) & (in_position == 2'd0))
       access_write <= in_data[6];
-    if (consume & (in_position == 2'd1))
+    if ((consume | defer) & (in_position == 2'd1))
       access_addr <= in_data;
     if (consume & (in_position == 2'd2))
       access_data <= in_data;
@@ -176,7 +184,20 @@ module tbin_ring #(
       ack_seen <= ack_sync;
   end
 
-  wire settled = ack_seen == req_toggle;
+  // Read the request toggle back through a synchroniser too. The core reset
+  // clears it at any time, and it must not reach the ring-reset registers
+  // directly, where a reset just before an edge could launch an access that
+  // the core never sees and answer it normally.
+  wire req_seen;
+
+  tbin_sync #(.WIDTH(1)) u_req_seen_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (req_toggle),
+    .q     (req_seen)
+  );
+
+  wire settled = ack_seen == req_seen;
   wire launch = (access_state == A_LAUNCH) & !core_down & settled;
   wire answered = (access_state == A_WAIT) & !core_down & (ack_seen == ack_expected);
 
@@ -192,7 +213,7 @@ module tbin_ring #(
     if (!ring_rst_n)
       ack_expected <= 1'b0;
     else if (launch)
-      ack_expected <= !req_toggle;
+      ack_expected <= !req_seen;
   end
 
   // Response
@@ -212,6 +233,9 @@ module tbin_ring #(
     end else if (answered) begin
       resp_error <= core_error;
       resp_data <= core_error ? 8'd0 : (access_write ? access_data : core_data);
+    end else if (deferred) begin
+      resp_error <= 1'b1;
+      resp_data <= 8'd0;
     end
   end
 
@@ -224,6 +248,8 @@ module tbin_ring #(
         A_IDLE: begin
           if (consume)
             access_state <= A_RECV;
+          else if (deferred)
+            access_state <= A_READY;
         end
         A_RECV: begin
           if (!in_valid)

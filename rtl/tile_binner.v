@@ -130,6 +130,7 @@ module tile_binner #(
     .prim_valid   (prim_valid),
     .prim_ready   (prim_ready),
     .prim_data    (prim_data),
+    .bin_en       (bin_en),
     .bin_open     (bin_open),
     .bin_bank     (bin_bank),
     .accept       (accept),
