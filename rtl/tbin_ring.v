@@ -201,11 +201,24 @@ module tbin_ring #(
   wire launch = (access_state == A_LAUNCH) & !core_down & settled;
   wire answered = (access_state == A_WAIT) & !core_down & (ack_seen == ack_expected);
 
+  // Toggle the request from a registered launch. A ring reset clears the
+  // state bits one at a time and can decode a launch for an instant, so only
+  // a single flop of the ring reset may feed the toggle: its reset can then
+  // withhold a toggle but never cause one.
+  reg launch_pulse;
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n)
+      launch_pulse <= 1'b0;
+    else
+      launch_pulse <= launch;
+  end
+
   // The request toggle follows the core reset, as does the core's acknowledge
   always @(posedge ring_clk or negedge core_rst_ring_n) begin
     if (!core_rst_ring_n)
       req_toggle <= 1'b0;
-    else if (launch)
+    else if (launch_pulse)
       req_toggle <= !req_toggle;
   end
 
