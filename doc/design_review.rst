@@ -55,7 +55,7 @@ Review of the plan
      - The read data of the entry's bank passes one AND-OR gate at the read pins into one XOR tree a
        bit, and the bypass and entry terms join the trees as an early leaf from registers, so no
        select follows the trees. The seed select stays outside the loop. The SDC derates the macros'
-       arcs late by 2.0, and the figures are marked as estimates.
+       arcs and setup checks late by 2.1 at ss, and the figures are marked as estimates.
      - Placement runs ``place_rtl1`` to ``place_rtl4``: the loop is the worst path at -0.565 ns at
        ss after placement (617b555) and -0.145 ns after the clock tree and its repair. Sign-off
        timing after routing: see the run records

@@ -278,8 +278,8 @@ Each model and each SPEF corner comes from a session of its own, so that no corn
 another. The models are written from the functional SDC without its ``set_driving_cell``, because
 ``write_timing_model`` would count that driver's delay into every arc. At the chip you must therefore
 set the real driver of every input. The SRAM macros have a typical view only, so their arcs in the
-ss and ff models are the typical ones with the derates that the SDC applies (twice the delay at ss),
-and are estimates.
+ss and ff models are the typical ones with the derates that the SDC applies (2.1 times the typical
+delay at ss), and are estimates.
 
 For flat timing of the chip, read ``tile_binner.v`` with the chip's netlist and the SPEF of the
 corner with ``read_spef -path`` set to the block's instance.

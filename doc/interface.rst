@@ -317,12 +317,13 @@ tile's region in the list area of the primitive's bank.
    * - 31:0
      - Sequence number
 
-Entry k (0 to 511) of tile t in bank b is at byte address ``LIST_BASE[b] + t*4096 + k*8``, so
-``list_wr_addr = LIST_BASE[b][31:3] + t*512 + k``, a 29-bit sum that wraps. The bank uses the copy of
-its list base that it latched at its last clear. A bank's list area is 384 x 4 KB (0x180000 bytes),
-and you must place the two areas so that they do not overlap. The reset values leave 512 KB between
-them. Entries of one tile are written in the order of their primitives, and the entry carries no tile
-index. A tile never holds more than 511 entries.
+Tile t is column ``t mod 16`` and row ``t / 16`` of the coverage rule in the *Tile binner
+specification*, so ``t = 16*row + col``. Entry k (0 to 511) of tile t in bank b is at byte address
+``LIST_BASE[b] + t*4096 + k*8``, so ``list_wr_addr = LIST_BASE[b][31:3] + t*512 + k``, a 29-bit sum
+that wraps. The bank uses the copy of its list base that it latched at its last clear. A bank's list
+area is 384 x 4 KB (0x180000 bytes), and you must place the two areas so that they do not overlap. The
+reset values leave 512 KB between them. Entries of one tile are written in the order of their
+primitives, and the entry carries no tile index. A tile never holds more than 511 entries.
 
 The write stream is posted. The fabric pulses ``list_wr_ack`` once for each write that it has
 committed, in the order of the writes. A bank is handed to dispatch only after every write to it has
@@ -351,9 +352,10 @@ that bank is the first part of a frame that near-full split over two banks. The 
 the rest of the same frame. ``rast_frame_partial`` is 0 while ``rast_frame_avail`` is low.
 
 ``rast_req_ready`` is high in every second cycle while a bank is in dispatch and the checker is idle,
-because the block sees a transfer only one cycle after it. The checker takes one
-request at a time and takes the next one no earlier than the cycle after the previous request's final
-verdict. You may request the tiles of the bank in any order, repeat a tile, and leave tiles out, and a
+because the block sees a transfer only one cycle after it. The checker is idle from the cycle after a
+final verdict in which no beat of that tile is left to forward. The checker takes one request at a
+time and takes the next one no earlier than the cycle after the previous request's final verdict.
+You may request the tiles of the bank in any order, repeat a tile, and leave tiles out, and a
 repeated request is served again. ``rast_req_tile`` must be below 384. You must mark the last request
 for the bank with ``rast_req_last``. When it has its final verdict and every list read for it has
 returned, the bank leaves dispatch, and a later request waits for the next bank. Do not rely on
@@ -396,20 +398,22 @@ attempt comes after the retry verdict. If you hold ``rast_disp_ready`` low, the 
 before the attempt's last beat has been transferred, so you must keep a tile's beats until both its
 verdict and its last beat have arrived.
 
-``rast_disp_valid`` in the cycle of a verdict pulse tells you whether beats of that attempt are still to
-come. If it is high, every beat up to and including the next ``rast_disp_last`` belongs to the attempt
-that the verdict judged. If it is low, all of that attempt's beats have been transferred, and after a
-retry the next beat is the first of the new attempt. Counting ``rast_disp_last`` is not enough, because
-an attempt that fails on its state word forwards no beats.
+``rast_disp_valid`` in the cycle of a verdict pulse tells you whether beats of that attempt are still
+to come. If it is high, the beats that follow those of earlier attempts, up to and including the next
+``rast_disp_last`` among them, belong to the attempt that the verdict judged. If it is low, all of
+that attempt's beats have been transferred, and after a retry the next beat is the first of the new
+attempt. Counting ``rast_disp_last`` is not enough, because an attempt that fails on its state word
+forwards no beats.
 
 
 Video timing interface
 ======================
 
-``vt_blank`` changes only at the bank-done event of a complete bank (a bank that is not partial), and
-all its bits change in the same cycle. It then holds every tile blanked in any bank of that frame. A
-core reset sets every bit of ``vt_blank``, and the bits stay set until the first complete bank after
-the reset has its bank-done event.
+``vt_blank`` changes only at the bank-done event of a complete bank (a bank that is not partial), two
+cycles after the final verdict of the request marked last, and all its bits change in the same cycle.
+It then holds every tile blanked in any bank of that frame. A core reset sets every bit of
+``vt_blank``, and the bits stay set until the first complete bank after the reset has its bank-done
+event.
 
 ``vt_error`` is set when a tile is blanked. It is cleared by ``CTRL.LOG_CLEAR`` and by a core reset.
 
@@ -447,7 +451,9 @@ packets are separated by at least one idle cycle. The ring carries one outstandi
        error response
 
 This node's address is ``NODE_ID = 5'h05``. Packets for other nodes, and every response, are
-forwarded unchanged, each byte exactly two ``ring_clk`` cycles after it arrived. A request for this
+forwarded unchanged, each byte exactly two ``ring_clk`` cycles after it arrived. A packet for
+another node that would touch a response of this node on ``ring_out`` can't keep its slot and is not
+forwarded, which only a ring master that breaks the one-outstanding-request rule can cause. A request for this
 node is consumed and answered with a response that carries the same node address and register
 address. The response is sent as soon as the access is complete and the output is not forwarding
 another packet, and it starts within 16 ``ring_clk`` cycles of the request's last byte unless
@@ -479,6 +485,12 @@ Errors
 A response has its error bit set, and the access has no effect, when the address is unmapped, when
 the request writes a read-only register, when the core domain is in reset as the request arrives, or
 when a core reset occurs while the access is in flight. An error response carries data 0.
+
+A request that arrives while the core domain is in reset is answered in its own slot, two cycles after
+it arrived, except at the start of the reset and where a response takes that slot (see `Where
+requests meet`_). An access is in flight for at most five ring cycles after its last byte. A core
+reset after that leaves the normal response, and the reset then returns a written register to its
+reset value.
 
 
 Registers
@@ -569,8 +581,7 @@ Error log
 
 The log keeps the first eight events since it was last cleared, in order, in ``LOG0`` upwards. A later
 event sets the overflow bit and is not kept. A clear sets ``LOG_COUNT``, the overflow bit and
-``vt_error`` to 0. The entries keep their old contents until they are overwritten, so you must read
-only the first ``LOG_COUNT`` entries.
+``vt_error`` to 0. An entry at or above ``LOG_COUNT`` reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -659,12 +670,18 @@ Where requests meet
        is latched at the next sweep. Because the crossing takes a few core cycles, you must treat the
        order as free. The bank then uses either the whole old value or the whole new one, never a mix.
    * - A second ring request for this node while one is in progress
-     - The second request is answered at once with an error response in its own slot, two cycles
-       after it arrived, and has no effect. The first request is completed and answered normally.
+     - A request is in progress from its first byte until the second byte of its response. The
+       second request has no effect. It is answered with an error response in its own slot, two
+       cycles after it arrived, unless the first response takes that slot, which happens when its
+       first byte arrives in the cycle before the first response or with that response's first or
+       second byte. Its error response then follows the first response after at least one idle
+       cycle, three cycles after its own last byte or, if the output is busy then, as soon as it is
+       free. The first request is completed and answered normally.
    * - A ring request against the start or end of a core reset
-     - A request that meets the start is answered with an error and has no effect. One that arrives
-       within a few ring cycles of the end is answered either with an error and no effect or normally,
-       and the error bit tells you which.
+     - A request that meets the start is answered with an error and has no effect. One whose first
+       byte arrives within one ring cycle after ``rst_n`` falls is taken as an access and answered as
+       one in flight at the reset. One that arrives within four ring cycles after ``rst_n`` rises is
+       answered either with an error and no effect or normally, and the error bit tells you which.
    * - A core reset in mid-transfer
      - Every valid and ready of the core domain falls at once, and a transfer in progress is
        abandoned. A tile whose forwarding is cut ends without ``rast_disp_last`` or a verdict, and you

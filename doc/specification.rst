@@ -272,6 +272,8 @@ each owns a list area in the fabric. One bank bins while the other is checked an
      - the request marked last has its final verdict and every list read of it has returned, to
        CLEAR
 
+Each state moves on within two cycles of its condition.
+
 The DRAIN counts are kept for each bank, so the hand-off never waits for the other bank's traffic.
 At the start of its sweep a bank latches its own copies of ``SEED``, its list base and the new frame
 tag, and its folds, list writer and checks use only those copies. A register written in mid-frame
@@ -364,7 +366,8 @@ A core reset returns every core register to its reset value. Both banks become I
 configuration registers take their reset values, the log is emptied, ``DROP_COUNT`` is cleared, every
 bit of ``vt_blank`` is set and ``vt_error`` is cleared. The ring node goes on forwarding packets. A
 ring access to this block that is in flight, or that arrives during the reset, is answered with an
-error response.
+error response. An access is in flight for at most five ring cycles after its last byte, so a reset
+that starts later leaves its normal response.
 
 After the reset, ``prim_ready`` stays low until the ring sets ``BIN_EN``. Bank 0 and then bank 1 are
 cleared, and ``prim_ready`` rises when bank 0 is binning. The input stage then accepts and drops
@@ -464,6 +467,12 @@ fold takes one tile a cycle. Both hold with ``list_wr_ready`` high and prompt ac
      - 1
      - 2
 
+With ``list_wr_ready`` high and prompt acknowledgements, a primitive that finds both paths empty
+makes its last list write at most 17 + ceil(6/M) cycles after its transfer on the primitive link (20
+at M = 2), plus one cycle for each pair of tiles that the corner walker tests and one more for each
+pair whose two tiles are both covered. The walker tests ceil(w/2) pairs in each row of a box w tiles
+wide, so the added cycles never exceed the number of tiles in the box.
+
 The measured rates are given in the run record of the first workload run.
 
 Macro area
@@ -487,11 +496,14 @@ Fold-loop timing
 
 The fold loop runs from the macro's read data through the XOR trees and the select into the write
 register, and it is the critical path of the block. The macros have typical views only. The kit's
-cells are 1.5 to 2.1 times slower at ss than at tt, so the SDC derates the macros' arcs late by 2.0 at
-the slow corner, which puts the read data 1.06 ns after the falling edge (0.529 ns typical). The
-clock's high time may be up to 55% of the period, so the falling edge can come 0.615 ns after
-mid-period, and the SDC adds this to the setup uncertainty of every path from a falling edge to the
-next rising edge.
+cells are 1.5 to 2.1 times slower at ss than at tt, so the SDC derates the macros' arcs and setup
+checks late by 2.1 at the slow corner and by 1.10 at the others. This puts the read data 1.11 ns
+after the falling edge (0.529 ns typical) and the macros' setup time at 0.216 ns (0.103 ns typical).
+Their hold checks, like their arcs, are taken early at 0.90 at every corner, because the macro's
+hold values are all -0.056 ns at tt, a slower corner only makes them more negative, and the typical
+value scaled toward zero is the one that demands more. The clock's high time may be up to 55% of
+the period, so the falling edge can come 0.615 ns after mid-period, and the SDC adds this to the
+setup uncertainty of every path from a falling edge to the next rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +515,7 @@ next rising edge.
    * - Falling edge at mid-period
      - 6.154
    * - Read arc, derated (estimate)
-     - 1.060
+     - 1.111
    * - Late falling edge at 55% high time
      - 0.615
    * - Setup of the write register (scan flop, ss)
@@ -511,11 +523,11 @@ next rising edge.
    * - Setup uncertainty
      - 0.350
    * - Left for logic and wires
-     - 3.668
+     - 3.617
    * - Left after the 5% late derate
-     - 3.49
+     - 3.44
 
-The 3.5 ns must hold one AND-OR gate at the read pins, five XOR2 levels and the wires, before clock
+The 3.4 ns must hold one AND-OR gate at the read pins, five XOR2 levels and the wires, before clock
 skew between the macro and the write register. The XOR trees must therefore sit at the read port,
 and the bypass must reach them only as their early leaf. The list-state loop has the same budget
 for its two increments and its select. These figures rest on the typical-only macro view and are
@@ -791,7 +803,10 @@ slack of each path group is taken over both modes, and its present distance from
 or taken away. The early tolerance is the setup into the macro (or read hold) less the margin, less
 the pin's present lateness. The late tolerance is the read setup (or hold into the macro) less the
 margin, plus that lateness. ``shift`` binds nothing, since it has the same hold into the macros as
-``func`` and over 14 ns of setup. The margin is 0.10 ns at ss and 0.05 ns at ff. Detailed routing
+``func`` and over 14 ns of setup. Run ``rel7`` was timed with the macros' arcs at 2.0 at ss and their
+checks at their typical values, so its slacks are taken here less what the present derates take
+from them: 0.06 ns from each read setup and 0.12 ns from each setup into a macro at ss, and 0.01 ns
+from each hold into a macro at ff. The margin is 0.10 ns at ss and 0.05 ns at ff. Detailed routing
 does not repeat between machines, and in ``rel7`` a changed tree net moved its other sinks by
 0.025 ns at ss. The margin is four times that, and the tree's delays at ff are about 0.4 of those at
 ss. The flow's extraction and sign-off's agree within 1 ps at every macro pin of ``rel7``, so the
@@ -800,7 +815,7 @@ margin is for the route alone.
 No tolerance is taken above 1.0 ns at ss or 0.4 ns at ff, about two tree levels, even where the
 budget allows more. A pin that far from its offset hangs on the wrong branch, and the tree stage and
 the routed repair should bring it back rather than have the check accept it. The limit binds most
-write ports and every early side.
+write ports and every early side but that of ``u_list1`` ``clk0`` at ss.
 
 The falling edge is judged on its own, because the read data launches on it and the tree distorts
 falling edges less on the macro branches than on the register tree. Its lateness is the falling
@@ -810,7 +825,7 @@ allowance for a 55% high time is already in that slack, so the limit comes on to
 ``clk0`` only the macro's minimum pulse width of 0.978 ns holds the falling edge, which leaves half
 the period less 0.615 ns, 0.978 ns and the margin.
 
-.. list-table:: Macro clock pins at ss, run ``rel7`` (ns; position is from the offset, late positive)
+.. list-table:: Macro clock pins at ss, ``rel7`` less the derate change (ns; position from the offset, late positive)
    :header-rows: 1
 
    * - Pin
@@ -821,60 +836,60 @@ the period less 0.615 ns, 0.978 ns and the margin.
      - Falling-edge limit
    * - ``u_sig_a0`` ``clk1``
      - +0.055 / -0.138
-     - read setup +0.282
-     - setup into macro +3.103
-     - 1.00 / 0.23
-     - +0.04
+     - read setup +0.222
+     - setup into macro +2.983
+     - 1.00 / 0.17
+     - -0.02
    * - ``u_sig_a1`` ``clk1``
      - +0.030 / -0.157
-     - read setup +0.229
-     - setup into macro +2.599
-     - 1.00 / 0.15
-     - -0.03
+     - read setup +0.169
+     - setup into macro +2.479
+     - 1.00 / 0.09
+     - -0.09
    * - ``u_sig_b0`` ``clk1``
      - +0.072 / -0.032
-     - read setup +0.326
-     - setup into macro +4.158
-     - 1.00 / 0.29
-     - +0.19
+     - read setup +0.266
+     - setup into macro +4.038
+     - 1.00 / 0.23
+     - +0.13
    * - ``u_sig_b1`` ``clk1``
      - -0.062 / -0.178
-     - read setup +0.405
-     - setup into macro +2.904
-     - 1.00 / 0.24
-     - +0.12
+     - read setup +0.345
+     - setup into macro +2.784
+     - 1.00 / 0.18
+     - +0.06
    * - ``u_sig_*`` ``clk0``
      - -0.030 to +0.089
      - hold into macro, at least +1.941
-     - setup into macro, at least +2.767
+     - setup into macro, at least +2.647
      - 1.00 / 1.00
      - +4.46 (pulse width)
    * - ``u_list0`` ``clk0``
      - -0.062 / -0.282
      - hold into macro +1.411
-     - setup into macro +1.859
+     - setup into macro +1.739
      - 1.00 / 1.00
      - +4.46 (pulse width)
    * - ``u_list0`` ``clk1``
      - -0.065 / -0.263
      - hold into macro +1.793
-     - setup into macro +5.562
+     - setup into macro +5.442
      - 1.00 / 1.00
-     - +2.06
+     - +2.00
    * - ``u_list1`` ``clk0``
      - -0.020 / -0.226
      - hold into macro +1.893
-     - setup into macro +0.865
-     - 0.78 / 1.00
+     - setup into macro +0.745
+     - 0.66 / 1.00
      - +4.46 (pulse width)
    * - ``u_list1`` ``clk1``
      - +0.083 / -0.149
-     - read setup +1.834
-     - setup into macro +4.090
+     - read setup +1.774
+     - setup into macro +3.970
      - 1.00 / 1.00
-     - +1.58
+     - +1.52
 
-.. list-table:: Macro clock pins at ff, run ``rel7`` (ns; position is from the offset, late positive)
+.. list-table:: Macro clock pins at ff, ``rel7`` less the derate change (ns; position from the offset, late positive)
    :header-rows: 1
 
    * - Pin
@@ -885,43 +900,43 @@ the period less 0.615 ns, 0.978 ns and the margin.
      - Falling-edge limit
    * - ``u_list0`` ``clk0``
      - -0.040 / -0.070
-     - hold into macro +0.450
+     - hold into macro +0.440
      - setup into macro +8.758
-     - 0.40 / 0.36
+     - 0.40 / 0.35
      - +4.51 (pulse width)
    * - ``u_list1`` ``clk0``
      - -0.016 / -0.038
-     - hold into macro +0.612
+     - hold into macro +0.602
      - setup into macro +8.407
      - 0.40 / 0.40
      - +4.51 (pulse width)
    * - ``u_list*`` ``clk1``
      - -0.033 to +0.023
-     - hold into macro, at least +0.616
+     - hold into macro, at least +0.606
      - read hold, at least +6.545
      - 0.40 / 0.40
      - +3.87 (read setup +3.934)
    * - ``u_sig_*`` ``clk1``
      - -0.022 to +0.027
-     - hold into macro, at least +0.830
+     - hold into macro, at least +0.820
      - read hold, at least +6.096
      - 0.40 / 0.40
      - +3.40 (``u_sig_a1``, read setup +3.462)
    * - ``u_sig_*`` ``clk0``
      - +0.001 to +0.041
-     - hold into macro, at least +0.690
+     - hold into macro, at least +0.680
      - setup into macro, at least +8.836
      - 0.40 / 0.40
      - +4.51 (pulse width)
 
 The figures are rounded down to 0.01 ns and kept in the flow's table of macro clock limits, which
 the tree stage, the routed repair and the project's clock check read. The read setup of
-``u_sig_a1`` ``clk1`` binds the block: a late tolerance of 0.15 ns at ss against the 0.25 ns that the
+``u_sig_a1`` ``clk1`` binds the block: a late tolerance of 0.09 ns at ss against the 0.25 ns that the
 check allowed before. Its falling-edge limit is negative because the high time at that pin is
-0.19 ns short of half the period. With a true half period path A's fold loop would keep +0.042 ns,
-less than the margin. In the clock check's session on the flow's extraction, moving that pin
-0.24 ns late in the timing graph took the fold loop from +0.229 to -0.015 ns at ss, as the
-derivation expects.
+0.19 ns short of half the period. With a true half period path A's fold loop would miss by
+0.018 ns. In the clock check's session on the flow's extraction of ``rel7``, at that run's derate,
+moving that pin 0.24 ns late in the timing graph took the fold loop from +0.229 to -0.015 ns at ss,
+as the derivation expects.
 
 The tolerances hold a pin against the register mean, while the slacks they come from count from
 the registers at the other end of each path. If those registers move against the mean, as when a
