@@ -359,6 +359,13 @@ Each clock domain has its own reset, asserted asynchronously and released throug
 synchronizer (``tbin_reset_sync``) in that domain. In ``scan_mode`` the synchronizer output follows
 the reset pin. While a domain is in reset, none of its ports accepts a transfer.
 
+The core reset also clears the ring node's request toggle, a register on the ring clock. The ring side
+reads the toggle back through ``tbin_sync``, and the only register of the ring reset that feeds it is
+the registered launch, so either reset can withhold an access or its answer but never cause one. ``make
+reset-crossings`` lists every register that one reset clears and that feeds a register of the other
+reset on the same clock, and fails on one that ``scripts/reset_crossings_allowed.txt`` does not give
+with its reason.
+
 Core reset alone
 ----------------
 
