@@ -110,7 +110,7 @@
          schedule_ack(take_list_write(list_wr_addr, list_wr_data));
        end
        if (prim_ready && (!bin_en_requested || binning_paused || cycle < bin_en_request_cycle + TILES))
-@@ -1699,6 +1732,9 @@
+@@ -1747,6 +1780,9 @@
      bit has_mask;
    endclass
  
@@ -120,7 +120,7 @@
    string case_name = "";
    logic [127:0] case_records[0:4095];
    logic [63:0] case_words[0:16383];
-@@ -1758,8 +1794,8 @@
+@@ -1806,8 +1842,8 @@
      int position, variant, segment, segments, tiles, use_count, faults, index, part;
      case_name = name;
      for (int i = 0; i < 16384; i++) case_words[i] = '0;
@@ -131,7 +131,7 @@
      case_uses.delete();
      case_segment_first.delete();
      case_segment_drop.delete();
-@@ -1818,7 +1854,7 @@
+@@ -1866,7 +1902,7 @@
      case_masks.delete();
      if (with_faults) begin
        for (int i = 0; i < 1024; i++) fault_words[i] = '0;
@@ -140,7 +140,7 @@
        word = fault_words[0];
        if (word[63:60] != 4'h1) fail($sformatf("case %s: fault plan does not start with a file word", name));
        faults = word[59:52];
-@@ -1863,7 +1899,7 @@
+@@ -1911,7 +1947,7 @@
  
    function automatic logic [31:0] list_signature(Fill f, int tile);
      logic [31:0] state;
@@ -149,7 +149,7 @@
      for (int k = 0; k < f.counts[tile]; k++) state = crc_fold(state, f.entry(tile, k));
      return state;
    endfunction
-@@ -2821,9 +2857,121 @@
+@@ -3102,9 +3138,121 @@
      queue_one_tile(60, 1'b1);
      queue_random_frame(60);
      wait_done();
@@ -271,7 +271,7 @@
    // Retry that passes, blank and log, log clear and log overflow
    task automatic run_corrupt();
      power_on();
-@@ -2858,9 +3006,46 @@
+@@ -3139,9 +3287,46 @@
      expect_register(REG_CTRL, 8'h01, "CTRL after LOG_CLEAR");
      wait_done();
      if (log_expected.size() != 9) fail("bench: the log overflow case did not produce nine events");
@@ -318,7 +318,7 @@
    // A tile blanked in the partial first bank of a split frame stays blanked
    task automatic run_split_blank();
      int near_full_record;
-@@ -2933,7 +3118,7 @@
+@@ -3214,7 +3399,7 @@
      enable_binning();
  
      // Take the two-tile workload without its lead-in frame

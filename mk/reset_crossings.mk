@@ -27,8 +27,7 @@ $(RDC_BUILD)/b0/design.json: design.json b0/b0_design.py $(wildcard b0/rtl/*.v)
 RDC_OLD := $(RDC_BUILD)/old
 reset-crossings-selftest:
 	@mkdir -p $(RDC_OLD)
-	git show 927be87:rtl/tbin_ring.v > $(RDC_OLD)/tbin_ring.v
-	@status=0; $(RESET_CROSSINGS) --replace rtl/tbin_ring.v=$(RDC_OLD)/tbin_ring.v --out $(RDC_OLD) \
+	@status=0; $(RESET_CROSSINGS) --replace rtl/tbin_ring.v=tests/cases/ring_node_927be87/tbin_ring.v --out $(RDC_OLD) \
 	    > $(RDC_OLD)/check.log 2>&1 || status=$$?; \
 	cat $(RDC_OLD)/check.log; \
 	if [ $$status -eq 0 ]; then echo "reset-crossings-selftest: the check passed on the old ring node"; exit 1; fi

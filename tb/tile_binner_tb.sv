@@ -1367,6 +1367,16 @@ module tile_binner_tb;
   int ring_accesses = 0;
   int response_latency = 0;
 
+  // Error replies to busy requests whose own slot met a response, owed after that response
+  bit busy_slot[int unsigned];
+  bit deferred_owed = 1'b0;
+  logic [7:0] deferred_bytes[3];
+  int unsigned deferred_end_edge;
+  bit output_deferred = 1'b0;
+  int deferred_total = 0;
+  int deferred_delay = 0;
+  int own_request_kind = 0;
+
   always @(negedge ring_rst_n) begin
     ring_reset_seen = 1'b1;
     ring_epoch++;
@@ -1375,23 +1385,33 @@ module tile_binner_tb;
     request_pending = 1'b0;
     response_valid = 1'b0;
     input_position = 0;
+    busy_slot.delete();
+    deferred_owed = 1'b0;
+    output_deferred = 1'b0;
   end
+
+  // The last byte of a response leaves the node at this edge, which ends its request
+  function automatic bit response_ends();
+    return ring_out_valid === 1'b1 && output_position == 2 && !output_forward && !ring_in_reset();
+  endfunction
 
   // Schedule what leaves the node two edges after a byte arrives: forwarded packets,
   // and the error reply to a request that meets one in progress
   function automatic void ring_input(logic [7:0] data);
     if (input_position == 0) begin
       if (data[4:0] != NODE_ID || data[7:6] >= 2) input_kind = 0;
-      else if (node_busy) input_kind = 2;
+      else if ((node_busy || deferred_owed) && !response_ends()) input_kind = 2;
       else begin
         input_kind = 1;
         node_busy = 1'b1;
       end
+      if (input_kind != 0) own_request_kind = input_kind;
     end
     if (input_kind == 0) begin
       forward_expect[ring_cycle + 2] = data;
       if (input_position == 2) forwarded_total++;
     end else if (input_kind == 2) begin
+      if (input_position == 0) busy_slot[ring_cycle + 2] = 1'b1;
       if (input_position == 0) forward_expect[ring_cycle + 2] = {data[7:6] + 2'd2, 1'b1, NODE_ID};
       else if (input_position == 1) forward_expect[ring_cycle + 2] = data;
       else begin
@@ -1430,6 +1450,20 @@ module tile_binner_tb;
       output_position = 0;
       output_gap = 1'b1;
     end else begin
+
+      // Move a busy request's error reply behind a response that its own slot would touch or abut
+      if (busy_slot.exists(ring_cycle)) begin
+        busy_slot.delete(ring_cycle);
+        if (!output_forward && (output_position != 0 || !output_gap)) begin
+          for (int i = 0; i < 3; i++) begin
+            deferred_bytes[i] = forward_expect[ring_cycle + i];
+            forward_expect.delete(ring_cycle + i);
+          end
+          deferred_owed = 1'b1;
+          deferred_end_edge = ring_cycle;
+        end
+      end
+
       expected = forward_expect.exists(ring_cycle);
       if (expected) begin
         if (ring_out_valid !== 1'b1 || ring_out_data !== forward_expect[ring_cycle])
@@ -1442,6 +1476,10 @@ module tile_binner_tb;
         if (output_position == 0) begin
           if (!output_gap) fail("ring_out packets with no idle cycle between them");
           output_forward = expected;
+          output_deferred = !expected && deferred_owed && !node_busy;
+          if (output_deferred) deferred_delay = ring_cycle - deferred_end_edge;
+          if (output_deferred && ring_cycle > deferred_end_edge + RESPONSE_LIMIT)
+            fail($sformatf("error reply to a busy request started %0d cycles after its last byte", ring_cycle - deferred_end_edge));
           if (!expected && request_pending) response_latency = ring_cycle - request_end_edge;
           if (!expected && request_pending && ring_cycle > request_end_edge + RESPONSE_LIMIT + response_slack)
             fail($sformatf("ring response started %0d cycles after the request's last byte", ring_cycle - request_end_edge));
@@ -1453,7 +1491,8 @@ module tile_binner_tb;
         if (output_position == 3) begin
           output_position = 0;
           output_gap = 1'b0;
-          if (!output_forward) take_response();
+          if (output_deferred) take_deferred();
+          else if (!output_forward) take_response();
         end
       end else begin
         if (output_position != 0) fail("ring_out packet shorter than three bytes");
@@ -1471,6 +1510,15 @@ module tile_binner_tb;
     response_bytes = output_bytes;
     response_valid = 1'b1;
     node_busy = 1'b0;
+  endfunction
+
+  function automatic void take_deferred();
+    if (output_bytes != deferred_bytes)
+      fail($sformatf("ring_out %h %h %h after a response, expected the busy request's error reply %h %h %h",
+                     output_bytes[0], output_bytes[1], output_bytes[2], deferred_bytes[0], deferred_bytes[1], deferred_bytes[2]));
+    deferred_owed = 1'b0;
+    output_deferred = 1'b0;
+    deferred_total++;
   endfunction
 
   task automatic ring_send(logic [7:0] header, logic [7:0] address, logic [7:0] data);
@@ -2566,6 +2614,77 @@ module tile_binner_tb;
     finish_run();
   endtask
 
+  function automatic string answer_name(int answer);
+    if (answer == 0) return "an error reply in its own slot";
+    if (answer == 1) return "an error reply after the response";
+    return "a normal response";
+  endfunction
+
+  // Send a PARAMS read and, after the given idle cycles, a second request to CTRL. The read's
+  // response starts latency cycles after its last byte. A second request whose first byte comes
+  // in the cycle before, the cycle of or the cycle after the response's first byte gets its error
+  // reply after the response, an earlier one in its own slot, and a later one is served.
+  task automatic second_request(int idle, bit write, logic [7:0] data, logic [7:0] parameters, int latency);
+    int epoch, errors, deferrals, expected_answer, answer, waited;
+    logic [7:0] read_data;
+    bit error, aborted;
+    string what;
+    what = $sformatf("%s of CTRL %0d idle cycles after a PARAMS read", access_name(write), idle);
+    expected_answer = idle <= latency - 3 ? 0 : idle <= latency ? 1 : 2;
+    ring_lock_take();
+    epoch = ring_epoch;
+    errors = busy_errors_total;
+    deferrals = deferred_total;
+    request_pending = 1'b1;
+    response_valid = 1'b0;
+    response_slack = 8;
+    ring_send({2'b00, 1'b0, NODE_ID}, REG_PARAMS, 8'h00);
+    repeat (idle - 1) @(negedge ring_clk);
+    ring_send({1'b0, write, 1'b0, NODE_ID}, REG_CTRL, data);
+    answer = own_request_kind == 1 ? 2 : deferred_owed ? 1 : 0;
+    ring_wait_response(1'b0, REG_PARAMS, 8'h00, epoch, read_data, error, aborted);
+    if (error || aborted || read_data != parameters)
+      fail($sformatf("PARAMS read met by a %s answered %s with data %h", what, error ? "with an error" : "normally", read_data));
+
+    // Collect the second answer: a response, or the error reply that the monitor checks
+    if (answer == 2) begin
+      request_pending = 1'b1;
+      response_valid = 1'b0;
+      ring_wait_response(write, REG_CTRL, data, epoch, read_data, error, aborted);
+      if (error || aborted || read_data != 8'h01) fail($sformatf("%s answered with data %h", what, read_data));
+    end else begin
+      waited = 0;
+      while (deferred_owed && waited < RESPONSE_LIMIT) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      if (deferred_owed) fail($sformatf("%s got no error reply after the response", what));
+      if (busy_errors_total != errors + 1 || deferred_total != deferrals + answer)
+        fail($sformatf("%s: %0d error replies owed and %0d sent after the response", what,
+                       busy_errors_total - errors, deferred_total - deferrals));
+    end
+    response_slack = 0;
+    ring_lock = 1'b0;
+    if (answer != expected_answer) fail($sformatf("%s got %s, expected %s", what, answer_name(answer), answer_name(expected_answer)));
+    else if (answer == 1 && deferred_delay != 3)
+      fail($sformatf("%s: error reply %0d cycles after its last byte on an idle ring, expected 3", what, deferred_delay));
+    else if (answer == 1) note($sformatf("%s: %s, %0d cycles after its last byte", what, answer_name(answer), deferred_delay));
+    else note($sformatf("%s: %s", what, answer_name(answer)));
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  // Second requests against the first response, for 1 to 12 idle cycles between the two
+  task automatic second_request_sweep(logic [7:0] parameters);
+    logic [7:0] unused;
+    int latency;
+    reg_read(REG_PARAMS, unused);
+    latency = response_latency;
+    note($sformatf("second requests timed against a response %0d cycles after the request", latency));
+    for (int idle = 1; idle <= 12; idle++) second_request(idle, 1'b0, 8'h00, parameters, latency);
+    for (int idle = latency - 2; idle <= latency; idle++) second_request(idle, 1'b1, 8'h00, parameters, latency);
+    expect_register(REG_CTRL, 8'h01, "CTRL after writes of 0x00 that met a response");
+  endtask
+
   // Ring reset alone in mid-traffic
   task automatic run_ring_reset();
     int latency;
@@ -2617,6 +2736,7 @@ module tile_binner_tb;
     if (busy_errors_total != 2) fail("request that overlaps the end of another not answered with an error in its slot");
     if (response_latency <= latency) fail($sformatf("bench: the response was not held back by the second request (%0d cycles)", response_latency));
     else note($sformatf("response held back to %0d cycles by the error reply it met", response_latency));
+    second_request_sweep(parameters);
 
     // Reset the ring while a read is in flight and packets pass through
     note("ring reset with a read in flight");
@@ -2739,6 +2859,166 @@ module tile_binner_tb;
     finish_run();
   endtask
 
+  // Poll STATUS until one bank bins and the other is FREE, as when every frame is dispatched
+  task automatic wait_banks_settled(string what);
+    logic [7:0] status;
+    int polls;
+    bit settled;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      settled = {status[2:0], status[5:3]} inside {{3'(BANK_BIN), 3'(BANK_FREE)}, {3'(BANK_FREE), 3'(BANK_BIN)}};
+      polls++;
+    end while (!settled && polls < 40);
+    if (!settled) fail($sformatf("STATUS %h %s, expected one bank in BIN and the other FREE", status, what));
+  endtask
+
+  // Time of the last core edge and the clock's period as simulated, which the rounding of each
+  // half period to the time precision makes differ from period_ns
+  real core_edge_ns = 0.0;
+  real core_period_ns = 0.0;
+
+  always @(posedge clk) begin
+    core_period_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
+  end
+
+  // Write CTRL = 0x00 with its last byte sampled 4 to 8 ns ahead of a core edge, so that the
+  // write reaches the core domain the same number of core edges after that byte in every trial.
+  // The primitive held in the geometry stage is offered from core edge offer_edge after the last
+  // byte, or not at all for 0. Return the edge of its transfer and the first edge at which
+  // prim_ready is low, counted from the last byte.
+  task automatic pause_aligned(int offer_edge, output int transfer_edge, output int ready_low_edge);
+    real last_byte, phase;
+    int epoch;
+    logic [7:0] unused;
+    bit error, aborted;
+    ring_lock_take();
+
+    // The header goes out on the next falling edge, and the last byte is sampled 125 ns later
+    do begin
+      @(negedge ring_clk);
+      last_byte = $realtime + 175.0;
+      phase = core_edge_ns + core_period_ns * $ceil((last_byte - core_edge_ns) / core_period_ns) - last_byte;
+    end while (phase < 4.0 || phase > 8.0);
+
+    transfer_edge = -1;
+    ready_low_edge = -1;
+    epoch = ring_epoch;
+    request_pending = 1'b1;
+    response_valid = 1'b0;
+    fork
+      ring_send({2'b01, 1'b0, NODE_ID}, REG_CTRL, 8'h00);
+      begin
+        repeat (4) @(posedge ring_clk);
+        for (int core_edge = 1; core_edge <= 30; core_edge++) begin
+          @(posedge clk);
+          if (offer_edge > 0 && transfer_edge < 0 && prim_valid && prim_ready) transfer_edge = core_edge;
+          if (ready_low_edge < 0 && !prim_ready) ready_low_edge = core_edge;
+          if (core_edge == offer_edge - 1) geometry_pause = 1'b0;
+        end
+      end
+    join
+    ring_wait_response(1'b1, REG_CTRL, 8'h00, epoch, unused, error, aborted);
+    ring_lock = 1'b0;
+    if (error || aborted) fail("CTRL write of 0x00 not answered normally");
+  endtask
+
+  // A frame of three to eight primitives in BIN, then its flag-0 primitive offered from core edge
+  // offer_edge as BIN_EN is cleared. prim_ready is last high at edge fall_edge - 1. A primitive
+  // that transfers is binned, and its bank is dispatched and cleared while BIN_EN stays 0. One
+  // that does not transfer waits, with its bank in BIN, until BIN_EN is set again.
+  task automatic pause_trial(int offer_edge, int fall_edge);
+    localparam int DISPATCH_LIMIT = 15000;
+    int serial, count, transfer_edge, ready_low_edge, accepted, saved_gap;
+    int unsigned deadline;
+    logic [7:0] status, binning_status;
+    bit avail_seen;
+    string what;
+    Fill f;
+    what = $sformatf("flag-0 primitive offered %0d core edges after the last byte of BIN_EN = 0", offer_edge);
+    serial = fill_serial;
+    count = 3 + $urandom_range(5);
+    for (int i = 0; i < count; i++) queue_one_tile($urandom_range(TILES - 1), 1'b0);
+    while (prim_queue.size() > 0 || prim_valid || write_primitive != primitives.size()) @(posedge clk);
+    f = fill_of(serial);
+    if (f == null || f.closed || f.records != count) begin
+      fail($sformatf("bench: the %0d primitives of the frame did not open one bank", count));
+      return;
+    end
+    binning_status = {1'(f.bank), expected_error, 3'(f.bank ? BANK_BIN : BANK_FREE), 3'(f.bank ? BANK_FREE : BANK_BIN)};
+    expect_register(REG_STATUS, binning_status, $sformatf("STATUS with %0d primitives binned in bank %0d", count, f.bank));
+
+    // Hold the flag-0 primitive until its edge, then offer it with no gap
+    saved_gap = prim_gap_pct;
+    prim_gap_pct = 0;
+    geometry_pause = 1'b1;
+    queue_one_tile($urandom_range(TILES - 1), 1'b1);
+    pause_aligned(offer_edge, transfer_edge, ready_low_edge);
+    prim_gap_pct = saved_gap;
+    accepted = accepted_total;
+    if (offer_edge < fall_edge && transfer_edge != offer_edge)
+      fail($sformatf("%s transferred at edge %0d, though prim_ready is high up to edge %0d", what, transfer_edge, fall_edge - 1));
+    if (offer_edge >= fall_edge && transfer_edge >= 0)
+      fail($sformatf("%s transferred at edge %0d, after prim_ready fell", what, transfer_edge));
+    if (transfer_edge == fall_edge - 1 && ready_low_edge != fall_edge)
+      fail($sformatf("%s: prim_ready low first at edge %0d, expected %0d", what, ready_low_edge, fall_edge));
+
+    if (transfer_edge > 0) begin
+      if (transfer_edge == fall_edge - 1) note($sformatf("%s: transferred at edge %0d, the last with prim_ready high", what, transfer_edge));
+      else note($sformatf("%s: transferred at edge %0d", what, transfer_edge));
+
+      // Closed, drained, dispatched and cleared with BIN_EN 0
+      deadline = cycle + DISPATCH_LIMIT;
+      avail_seen = 1'b0;
+      while (!f.done && cycle < deadline) begin
+        @(posedge clk);
+        if (rast_frame_avail) avail_seen = 1'b1;
+      end
+      if (!f.done) begin
+        reg_read(REG_STATUS, status);
+        fail($sformatf("%s: bank %0d not dispatched within %0d cycles with BIN_EN 0, STATUS %h, %0d of %0d primitives written, rast_frame_avail %0d",
+                       what, f.bank, DISPATCH_LIMIT, status, f.records, count + 1, avail_seen));
+        return;
+      end
+      if (!f.has_flag0 || f.records != count + 1 || !avail_seen)
+        fail($sformatf("%s: bank %0d dispatched with %0d records, flag 0 %0d, rast_frame_avail %0d", what, f.bank,
+                       f.records, f.has_flag0, avail_seen));
+      wait_banks_settled("after the dispatch with BIN_EN 0");
+      reg_read(REG_STATUS, status);
+      if ((f.bank ? status[5:3] : status[2:0]) != BANK_FREE)
+        fail($sformatf("%s: bank %0d not cleared with BIN_EN 0, STATUS %h", what, f.bank, status));
+      expect_register(REG_CTRL, 8'h00, "CTRL after the dispatch and clear in the pause");
+      note($sformatf("%s: bank %0d closed, dispatched and cleared with BIN_EN 0", what, f.bank));
+      enable_binning();
+    end else begin
+      note($sformatf("%s: held on the link", what));
+      wait_cycles(300);
+      if (accepted_total != accepted || rast_frame_avail) fail($sformatf("%s: taken or dispatched with BIN_EN 0", what));
+      expect_register(REG_STATUS, binning_status, "STATUS with the flag-0 primitive held on the link");
+      enable_binning();
+      deadline = cycle + DISPATCH_LIMIT;
+      while (!f.done && cycle < deadline) @(posedge clk);
+      if (!f.done) fail($sformatf("%s: bank %0d not dispatched after BIN_EN was set again", what, f.bank));
+      wait_banks_settled("after the dispatch");
+    end
+  endtask
+
+  // A frame's flag-0 primitive offered on each edge from three before prim_ready falls after
+  // BIN_EN = 0 to one after, once the fall has been found with nothing offered
+  task automatic pause_at_frame_end();
+    int transfer_edge, fall_edge;
+    wait_banks_settled("before the pause at a frame end");
+    pause_aligned(0, transfer_edge, fall_edge);
+    if (fall_edge < 0) begin
+      fail("prim_ready still high 30 core edges after the last byte of BIN_EN = 0");
+      return;
+    end
+    note($sformatf("prim_ready is last high %0d core edges after the last byte of BIN_EN = 0", fall_edge - 1));
+    enable_binning();
+    for (int offer = fall_edge - 3; offer <= fall_edge + 1; offer++) pause_trial(offer, fall_edge);
+  endtask
+
   // Seed and list bases written before BIN_EN and again in mid-frame
   task automatic run_config();
     power_on();
@@ -2778,6 +3058,7 @@ module tile_binner_tb;
     hold_last = 1'b0;
     wait_done();
     foreach (history[i]) note($sformatf("bank use %0d: bank %0d, list base %h", i, history[i].bank, history[i].base));
+    pause_at_frame_end();
     finish_run();
   endtask
 
