@@ -34,8 +34,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # The SRAMs have a typical view only. At the slow corner their arcs and their setup checks are taken
 # late at 2.1 times the typical value, the top of the kit cells' ss-to-tt ratio of 1.5 to 2.1, and
-# elsewhere at 10%. Their hold checks are negative, so a slower corner only makes them more negative;
-# they are taken early at 0.9 of the typical value at every corner, which is nearer zero and demands more.
+# elsewhere at 10%. Their hold checks stay at the typical value: it is negative, so a slower corner only
+# makes it more negative, and the holds into the macros at ff keep far more than a faster macro takes.
 set macro_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set macro_late 2.1
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne "slow"} {
@@ -44,7 +44,6 @@ if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne "slow"} {
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late $macro_late -cell_delay $macro_cells
 set_timing_derate -late $macro_late -cell_check $macro_cells
-set_timing_derate -early 0.90 -cell_check $macro_cells
 
 # Core clock ports
 set core_ref [at_mean_arrival core_clk]

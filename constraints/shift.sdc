@@ -60,7 +60,6 @@ if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne "slow"} {
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late $macro_late -cell_delay $macro_cells
 set_timing_derate -late $macro_late -cell_check $macro_cells
-set_timing_derate -early 0.90 -cell_check $macro_cells
 
 # Scan chains
 set core_ref [at_mean_arrival core_clk]

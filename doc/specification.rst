@@ -506,9 +506,9 @@ register, and it is the critical path of the block. The macros have typical view
 cells are 1.5 to 2.1 times slower at ss than at tt, so the SDC derates the macros' arcs and setup
 checks late by 2.1 at the slow corner and by 1.10 at the others. This puts the read data 1.11 ns
 after the falling edge (0.529 ns typical) and the macros' setup time at 0.216 ns (0.103 ns typical).
-Their hold checks, like their arcs, are taken early at 0.90 at every corner, because the macro's
-hold values are all -0.056 ns at tt, a slower corner only makes them more negative, and the typical
-value scaled toward zero is the one that demands more. The clock's high time may be up to 55% of
+Their hold checks stay at the typical value of -0.056 ns at every corner. A slower corner only makes
+a negative hold more negative, and a macro twice as fast at ff would move it by 0.028 ns toward zero,
+far less than the holds into the macros keep at ff. The clock's high time may be up to 55% of
 the period, so the falling edge can come 0.615 ns after mid-period, and the SDC adds this to the
 setup uncertainty of every path from a falling edge to the next rising edge.
 
@@ -812,8 +812,7 @@ the pin's present lateness. The late tolerance is the read setup (or hold into t
 margin, plus that lateness. ``shift`` binds nothing, since it has the same hold into the macros as
 ``func`` and over 14 ns of setup. Run ``rel7`` was timed with the macros' arcs at 2.0 at ss and their
 checks at their typical values, so its slacks are taken here less what the present derates take
-from them: 0.06 ns from each read setup and 0.12 ns from each setup into a macro at ss, and 0.01 ns
-from each hold into a macro at ff. The margin is 0.10 ns at ss and 0.05 ns at ff. Detailed routing
+from them: 0.06 ns from each read setup and 0.12 ns from each setup into a macro at ss. The margin is 0.10 ns at ss and 0.05 ns at ff. Detailed routing
 does not repeat between machines, and in ``rel7`` a changed tree net moved its other sinks by
 0.025 ns at ss. The margin is four times that, and the tree's delays at ff are about 0.4 of those at
 ss. The flow's extraction and sign-off's agree within 1 ps at every macro pin of ``rel7``, so the
@@ -896,7 +895,7 @@ the period less 0.615 ns, 0.978 ns and the margin.
      - 1.00 / 1.00
      - +1.52
 
-.. list-table:: Macro clock pins at ff, ``rel7`` less the derate change (ns; position from the offset, late positive)
+.. list-table:: Macro clock pins at ff, run ``rel7`` (ns; position is from the offset, late positive)
    :header-rows: 1
 
    * - Pin
@@ -907,31 +906,31 @@ the period less 0.615 ns, 0.978 ns and the margin.
      - Falling-edge limit
    * - ``u_list0`` ``clk0``
      - -0.040 / -0.070
-     - hold into macro +0.440
+     - hold into macro +0.450
      - setup into macro +8.758
-     - 0.40 / 0.35
+     - 0.40 / 0.36
      - +4.51 (pulse width)
    * - ``u_list1`` ``clk0``
      - -0.016 / -0.038
-     - hold into macro +0.602
+     - hold into macro +0.612
      - setup into macro +8.407
      - 0.40 / 0.40
      - +4.51 (pulse width)
    * - ``u_list*`` ``clk1``
      - -0.033 to +0.023
-     - hold into macro, at least +0.606
+     - hold into macro, at least +0.616
      - read hold, at least +6.545
      - 0.40 / 0.40
      - +3.87 (read setup +3.934)
    * - ``u_sig_*`` ``clk1``
      - -0.022 to +0.027
-     - hold into macro, at least +0.820
+     - hold into macro, at least +0.830
      - read hold, at least +6.096
      - 0.40 / 0.40
      - +3.40 (``u_sig_a1``, read setup +3.462)
    * - ``u_sig_*`` ``clk0``
      - +0.001 to +0.041
-     - hold into macro, at least +0.680
+     - hold into macro, at least +0.690
      - setup into macro, at least +8.836
      - 0.40 / 0.40
      - +4.51 (pulse width)

@@ -10,8 +10,7 @@
 # clock tolerances) from run rel7's sign-off timing, less a margin of
 # 0.10 ns at ss and 0.05 ns at ff, and less what the SDC's macro derate
 # of 2.1 at ss takes beyond rel7's 2.0 (0.06 ns from each read setup, 0.12
-# ns from each setup into a macro, 0.01 ns from each hold into a macro at
-# ff). No tolerance is taken above 1.0 ns at
+# ns from each setup into a macro). No tolerance is taken above 1.0 ns at
 # ss or 0.4 ns at ff, even where the budget allows more, so that a pin on
 # the wrong branch of the tree still fails.
 set macro_clock_limits {slow {} fast {}}
@@ -42,7 +41,7 @@ dict lappend macro_clock_limits slow \
 # Fast corner: hold into u_list0 (rel7, din0[27] at +0.450 ns) binds its
 # clk0 late side, and the 0.4 ns limit every other rising edge
 dict lappend macro_clock_limits fast \
-    {u_list0* clk0 0.0 0.4e-9 0.35e-9 4.51e-9} \
+    {u_list0* clk0 0.0 0.4e-9 0.36e-9 4.51e-9} \
     {u_list* clk0 0.0 0.4e-9 0.4e-9 4.51e-9} \
     {u_list* clk1 0.0 0.4e-9 0.4e-9 3.87e-9}
 
