@@ -111,3 +111,23 @@ shift-crossings-selftest:
 	    $(SHIFT_CROSSINGS) > $(RECORD_SELFTEST)/crossings/asynchronous.log 2>&1
 	grep '^shift crossings: FAIL no crossing from ring_clk to core_clk' $(RECORD_SELFTEST)/crossings/asynchronous.log
 	@echo "shift-crossings self-test: both bad inputs failed"
+
+# Worst hold into the macros' input pins at ff, on the sign-off's own
+# layout and parasitics, for the reason in the SDC that keeps the macros'
+# hold checks at their typical value
+MACRO_HOLD = openroad -no_init -no_splash -exit scripts/macro_hold.tcl
+.PHONY: macro-hold macro-hold-selftest
+macro-hold:
+	@mkdir -p $(OUT)
+	@HOLD_SIGNOFF=$(RECORD_SIGNOFF) HOLD_CORNER=ff_n40C_1v95 $(MACRO_HOLD) > $(OUT)/macro_hold.log 2>&1 \
+	    || { grep '^macro hold' $(OUT)/macro_hold.log || tail -5 $(OUT)/macro_hold.log; exit 1; }
+	@grep -A8 '^Endpoint' $(OUT)/macro_hold.log; grep '^macro hold: .* worst' $(OUT)/macro_hold.log
+
+# Show it failing on a sign-off folder without parasitics
+macro-hold-selftest:
+	@rm -rf $(RECORD_SELFTEST)/hold && mkdir -p $(RECORD_SELFTEST)/hold/signoff
+	ln -s $(abspath $(RECORD_SIGNOFF))/layout $(RECORD_SELFTEST)/hold/signoff/layout
+	! HOLD_SIGNOFF=$(RECORD_SELFTEST)/hold/signoff HOLD_CORNER=ff_n40C_1v95 $(MACRO_HOLD) \
+	    > $(RECORD_SELFTEST)/hold/missing.log 2>&1
+	grep '^macro hold: FAIL no file .*ff_n40C_1v95.spef' $(RECORD_SELFTEST)/hold/missing.log
+	@echo "macro-hold-selftest: the report fails without parasitics"
