@@ -33,8 +33,92 @@ set figures [dict create renamed_diodes $renamed_diodes]
 dict for {name value} [dict merge [corner_slack] [electrical_figures]] {
     dict set figures extracted_before_$name $value
 }
-est::set_parasitics_src placement
 set places [instance_places]
+
+# Give the latest net of each XOR or XNOR on a path that misses setup at
+# ss the cell's fastest input, timed on the extraction. The inputs are
+# interchangeable, but the first is the slowest, up to 0.4 ns in xnor3,
+# and synthesis picks them without the macros' late read data: on b0 the
+# fold read u_sig_b1 dout1[3] came to u_fold_b/_2295_/A and the path
+# missed by 0.24 to 0.61 ns (runs b0_rel10a and b0_rel10). A swap is kept
+# only where the setup slack at ss rises and hold at ff keeps at least
+# the lesser of its slack before and 0.05 ns. The changed nets are routed
+# again below with the rest.
+proc slack_pair {} {
+    set figures [corner_slack]
+    list [dict get $figures setup_wns_slow_ns] [dict get $figures hold_wns_fast_ns]
+}
+proc swap_nets {inst first second} {
+    set a [$inst findITerm $first]
+    set b [$inst findITerm $second]
+    set net_a [$a getNet]
+    set net_b [$b getNet]
+    $a disconnect
+    $b disconnect
+    $a connect $net_b
+    $b connect $net_a
+}
+set swapped 0
+set tried {}
+lassign [slack_pair] setup_wns hold_wns
+while {$setup_wns < 0} {
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 \
+        -corner slow] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin instance] eq "NULL" || [$pin instance] eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || $inst eq ""} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {__x(n)?or[23]_} $master] && [$inst getName] ni $tried && [$inst getName] ni $cells} {
+            lappend cells [$inst getName]
+        }
+    }
+    if {[llength $cells] == 0} {
+        break
+    }
+    foreach name $cells {
+        lappend tried $name
+        set inst [$::block findInst $name]
+        set inputs [lmap iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {[$iterm getMTerm] getName} else {continue}
+        }]
+        set best {}
+        foreach first $inputs {
+            foreach second $inputs {
+                if {$first >= $second} {
+                    continue
+                }
+                swap_nets $inst $first $second
+                lassign [slack_pair] setup hold
+                if {$setup > $setup_wns && $hold >= min($hold_wns, 0.05) &&
+                    ($best eq "" || $setup > [lindex $best 2])} {
+                    set best [list $first $second $setup $hold]
+                }
+                swap_nets $inst $first $second
+            }
+        }
+        if {$best ne ""} {
+            lassign $best first second setup hold
+            swap_nets $inst $first $second
+            puts [format "eco3: %s inputs %s and %s swapped, setup at ss %.3f to %.3f ns" \
+                $name $first $second $setup_wns $setup]
+            set setup_wns $setup
+            set hold_wns $hold
+            incr swapped
+        }
+    }
+}
+dict set figures swapped_inputs $swapped
+
+mark "inputs swapped"
+
+est::set_parasitics_src placement
 
 mark "parasitics"
 

@@ -126,3 +126,13 @@ own_b0_r1,51ec017,make own-checks with B0's variables on b0_r1,,,,,,,,"scan sim 
 power_b0_r1,51ec017,make power-tables on signoff_b0_r1,,,,,,,,"macros 33.81 (3.69 from clock pins), clock 22.47, registers 7.35, combinational 4.80 mW; spares the largest unit at 7.29 mW"
 clock_slew_b0_r1,3354435,make clock-slew RECORD_SIGNOFF=build/signoff/tile_binner_b0,,,,,,,,"tt: registers 121.4 ps at worst (u_ring), macros 72.3 ps, gate clock pins 376.4 ps (seven gates on clknet_4_14__leaf_clk_buffered_regs) and 313.1 / 280.7 ps (u_sig_a1 and u_sig_b1 write gates); ss 579.6 ps, ff 272.1 ps at the same gate"
 ci_3354,3354435 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side),,,,,,,,"passed in 1047 s; the commits after it change only README.rst, runs/ and signoff/pending (signoff lock passes with the new rows)"
+bench_rtl24b,19c3549 (working copy),make bench on the mended RTL before the new tests,,,,,,,,"12 of 12 runs pass in 8.0 s"
+tb24,0cd4a47 (working copy),new tests against the RTL of 927be87 and 19c3549,,,,,,,,"927be87: ring_reset fails (no error reply after the response at 6 idle cycles), config fails (bank 1 not dispatched in 15000 cycles, STATUS 9a), ring-timed fails (8 writes answered normally at 0.710-0.885 ns before the edge); 19c3549: all pass, make bench 12 of 12 in 7.8 s; a1-bench 12 of 12"
+rdc24,19c3549,make reset-crossings and make reset-crossings-selftest,,,,,,,,"3 crossings on one clock, all allowed (launch_pulse to req_toggle, first stages of u_req_seen_sync and u_core_down_sync); on 927be87's ring node req_toggle into access_state and ack_expected are not allowed; 19 s each"
+fn24,0cd4a47,"signoff run signoff/tile_binner.toml --only lock,design,bench,mutants,coverage -j 2",,,,,,,,"5 pass: bench 16 of 16 items; mutants 30/30 and 17/20 (survivors 99, 100, 105); lines 99.43%, branches 99.08%; 574 s"
+rel10a,19c3549,"make -j2 signoff THREADS=8 B0_THREADS=6 from an empty build folder in a clone (stopped after A0's sign-off found the sdc fault)",0.351,0.000,0.084 (ff),0,0 router violations,57892,752360,"A0: place -0.454 (46.41% over the L), cts -0.040, grt -0.237, drt 0 violations, eco2 extracted +0.166, eco3 extracted +0.355; GDS after about 1 h 45 min; A0 sign-off passed every check it reached but sdc (derate/func and derate/shift: the early cell_check derate of 0.90 reads as help); own checks and A1's steps not reached"
+b0_rel10a,19c3549,B0 in rel10a (6 threads),-0.236,-0.362,0.070 (ff),0,0 router violations,59926,693799,"place -0.553 (44.21%), cts -0.014, grt -0.519, eco extracted -0.558, eco2 -0.150 (estimate +0.101), eco3 -0.236 on u_sig_b1 dout1[2] to u_fold_b/w_data[23]: the XOR tree's driver buf_16 sits 470 um from its seven loads and the xnor3_2 after it takes 1.53 ns"
+signoff_b0_rel10a,19c3549,signoff run signoff/tile_binner_b0.toml (not recorded),-0.236,,0.070,,0,36830 logic / 59926 placed,693799,"fails slack (setup -0.236 ns at ss, 3 endpoints), clocks (register clock pins up to 177.18 ps at tt on u_ring.line_valid_reg, 15 pins over 150; the port-skew pending row is stale: 0.305 ns), sdc (as rel10a), record; power 68.55 mW (macros 33.80, clock 22.60, registers 7.37, combinational 4.78); ir 0.51%; drc, lvs pass"
+own_b0_rel10a,19c3549,make own-checks with B0's variables on b0_rel10a,,,,,,,,"clock check fails at ss (64 registers over 0.5 ns, worst u_walk_b/walk_entry[63]_reg +0.700 ns) and passes at ff"
+clock_slew_b0_rel10a,5d58346,make clock-slew SLEW_CORNERS=tt_025C_1v80 on signoff_b0_rel10a,,,,,,,,"gate clock pins up to 350.5 ps at tt (u_walk_b/clock_gate_8_copy1 and 34 others on clknet_leaf_61_clk_buffered)"
+macro_hold_rel10a,5d58346,make macro-hold on A0's sign-off folder of rel10a,,,,,,,,"+0.405 ns at u_list0.u_sram/din0[27] at ff"
