@@ -136,3 +136,5 @@ signoff_b0_rel10a,19c3549,signoff run signoff/tile_binner_b0.toml (not recorded)
 own_b0_rel10a,19c3549,make own-checks with B0's variables on b0_rel10a,,,,,,,,"clock check fails at ss (64 registers over 0.5 ns, worst u_walk_b/walk_entry[63]_reg +0.700 ns) and passes at ff"
 clock_slew_b0_rel10a,5d58346,make clock-slew SLEW_CORNERS=tt_025C_1v80 on signoff_b0_rel10a,,,,,,,,"gate clock pins up to 350.5 ps at tt (u_walk_b/clock_gate_8_copy1 and 34 others on clknet_leaf_61_clk_buffered)"
 macro_hold_rel10a,5d58346,make macro-hold on A0's sign-off folder of rel10a,,,,,,,,"+0.405 ns at u_list0.u_sram/din0[27] at ff"
+ci_5d58,5d58346 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; run at nice 10 beside the rel10 build),,,,,,,,"passed in 1439 s, with reset-crossings, ring-timed and their self-tests; the later commits change flow/8_eco3.tcl, which CI's flow through placement does not reach, and the records"
+e3swap_b0,291acdc (working copy),"8_eco3's head through the swap step on b0_rel10a's 8_eco2 database, stopped after the step",0.087,0.000,0.070 (ff),,,,,"u_fold_b/_2295_ inputs A and B swapped: setup at ss -0.236 to +0.087 ns, 42 s"
