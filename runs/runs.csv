@@ -138,3 +138,13 @@ clock_slew_b0_rel10a,5d58346,make clock-slew SLEW_CORNERS=tt_025C_1v80 on signof
 macro_hold_rel10a,5d58346,make macro-hold on A0's sign-off folder of rel10a,,,,,,,,"+0.405 ns at u_list0.u_sram/din0[27] at ff"
 ci_5d58,5d58346 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; run at nice 10 beside the rel10 build),,,,,,,,"passed in 1439 s, with reset-crossings, ring-timed and their self-tests; the later commits change flow/8_eco3.tcl, which CI's flow through placement does not reach, and the records"
 e3swap_b0,291acdc (working copy),"8_eco3's head through the swap step on b0_rel10a's 8_eco2 database, stopped after the step",0.087,0.000,0.070 (ff),,,,,"u_fold_b/_2295_ inputs A and B swapped: setup at ss -0.236 to +0.087 ns, 42 s"
+rel10,98a7b78 then 291acdc (moved during the routed repairs; the final targeted ECO ran at 291acdc),"make -j2 signoff THREADS=8 B0_THREADS=6 from an empty build folder in a clone",0.294,0.000,0.077 (ff),0,0 router violations,57869,752312,"A0: place -0.454, routed repairs extracted +0.016, +0.275, +0.294; GDS after about 1 h 40 min; A1's ECO on it: 2 and 27 spares, one route session, 0 router violations, 1 new antenna net (clear_seed[6]); layout XOR empty on 32 layers; a stray make reran A0's stages 1-7 in place 09:21-09:44 (runs/rel10.rst)"
+signoff_rel10,98a7b78 (rel10's A0),A0 sign-off in the make,0.294,0.000,0.077,,0,41544 synth / 57869 placed,752312,"SIGNOFF FAIL: 29 passed, record failed (wire length 3.2366e6 against release 1.2's 3.3214e6)"
+rec_a0_rel10,291acdc (rel10's A0),"signoff run --record --only bench,size,placement,routing,power,slack,constrained,exceptions",0.294,,0.077,,,,752312,"A0's rows of runs/signoff.csv renewed: 8 passed (PARTIAL)"
+signoff_rel10_final,291acdc (rel10's A0),A0 sign-off again on the recorded figures,0.294,0.000,0.077,,0,41544 synth / 57869 placed,752312,"SIGNOFF PASS: 30 passed; power 147.72 mW; ir 1.17%; clock slew 106.85 ps (sign-off); lock passes"
+own_rel10,98a7b78 (rel10's A0),make own-checks in the make,,,,,,,,"scan sim 8 chains pass, reset xsim 884 checks pass, floorplan passes (3.30% spares, 414 islands); clock check fails at ss (17 registers over 0.5 ns, worst u_checker.sig_a_word[19]_reg +0.580 ns; macro room 0.361/0.256 ns) and passes at ff"
+records_rel10,291acdc,"make clock-slew, shift-crossings, release-paths and macro-hold on signoff_rel10",,,,,,,,"clock pins at tt: gates 128.22 ps (u_mask_log.mask_group[3].u_shown_gate), registers 106.85, macros 55.29; core port registers 0.301/0.177/0.104 ns at ss/tt/ff; shift crossings worst +6.495 ns setup and +18.604 ns hold, none negative; macro hold at ff +0.405 ns"
+signoff_a1_rel10,98a7b78 (rel10's A1),A1 sign-off in the make,0.289,0.000,0.077,,0,41523 synth / 57869 placed,752312,"SIGNOFF FAIL: 28 passed; antenna (clear_seed[6] met5 ratio 3120 against 2956), electrical (spare_u_fold_b_sweep_xor_11/X 1.85 ns, 58.49 fF at ss) and record (wire length) fail; power 147.86 mW; spare count PASS; layout XOR PASS on 32 layers"
+b0_rel10,98a7b78 then 291acdc,B0 in rel10 (6 threads),-0.105,-0.105,0.081 (ff),0,0 router violations,59727,692694,"place -0.553, grt -0.546, routed repairs extracted -0.612, -0.242, -0.276; final ECO swapped u_fold_b/_2295_ A and B (estimate +0.074), -0.105 after routing"
+signoff_b0_rel10,98a7b78 (rel10's B0),B0 sign-off in the make,-0.105,,0.081,,0,36830 logic / 59727 placed,692694,"SIGNOFF FAIL: 27 passed; slack (-0.10472 ns, 1 endpoint) and clocks (ring registers 177.42 ps at tt, 15 pins; the port-skew pending row was stale at 0.295 ns) fail; record open; power 68.57 mW (macros 33.80, clock 22.62, registers 7.37, combinational 4.78); mutants 29/30 and 20/20; drc, lvs, ir pass"
+own_b0_rel10,98a7b78 (rel10's B0),make own-checks with B0's variables in the make,,,,,,,,"scan sim 8 chains pass, reset xsim 884 checks pass, floorplan passes (3.51% spares, 414 islands); macro room 0.132 ns rising and 0.004 ns falling at ss; clock check fails at ss (74 registers over 0.5 ns, worst u_walk_b/walk_entry[63]_reg +0.686 ns) and passes at ff; make exited 2 after 191 min (A0's first sign-off record, A1's sign-off and B0's checks)"

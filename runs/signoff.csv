@@ -2,21 +2,21 @@ name,figure,value
 tile_binner,bench_cycles_per_primitive,3
 tile_binner,bench_cycles_per_two_tile_primitive,3
 tile_binner,bench_setup_multipliers,2
-tile_binner,cell_area_um2,761394
+tile_binner,cell_area_um2,752312
 tile_binner,core_area_um2,6.42834e+06
 tile_binner,die_area_um2,6.54351e+06
 tile_binner,excepted_endpoints,528
 tile_binner,exceptions,14
-tile_binner,hold_slack_ns,0.054627
+tile_binner,hold_slack_ns,0.077456
 tile_binner,max_delays_ns,12.307
 tile_binner,period_ns,12.307
-tile_binner,power_mw,148.575
+tile_binner,power_mw,147.725
 tile_binner,setup_rate_ratio,1
-tile_binner,setup_slack_ns,0.320332
-tile_binner,synth_cells,41384
-tile_binner,timed_endpoints,64191
+tile_binner,setup_slack_ns,0.293984
+tile_binner,synth_cells,41544
+tile_binner,timed_endpoints,64211
 tile_binner,two_tile_rate_ratio,1
-tile_binner,wire_length_um,3.32143e+06
+tile_binner,wire_length_um,3.23659e+06
 tile_binner_a1,bench_cycles_per_primitive,3
 tile_binner_a1,bench_cycles_per_two_tile_primitive,3
 tile_binner_a1,bench_setup_multipliers,2
