@@ -148,3 +148,4 @@ signoff_a1_rel10,98a7b78 (rel10's A1),A1 sign-off in the make,0.289,0.000,0.077,
 b0_rel10,98a7b78 then 291acdc,B0 in rel10 (6 threads),-0.105,-0.105,0.081 (ff),0,0 router violations,59727,692694,"place -0.553, grt -0.546, routed repairs extracted -0.612, -0.242, -0.276; final ECO swapped u_fold_b/_2295_ A and B (estimate +0.074), -0.105 after routing"
 signoff_b0_rel10,98a7b78 (rel10's B0),B0 sign-off in the make,-0.105,,0.081,,0,36830 logic / 59727 placed,692694,"SIGNOFF FAIL: 27 passed; slack (-0.10472 ns, 1 endpoint) and clocks (ring registers 177.42 ps at tt, 15 pins; the port-skew pending row was stale at 0.295 ns) fail; record open; power 68.57 mW (macros 33.80, clock 22.62, registers 7.37, combinational 4.78); mutants 29/30 and 20/20; drc, lvs, ir pass"
 own_b0_rel10,98a7b78 (rel10's B0),make own-checks with B0's variables in the make,,,,,,,,"scan sim 8 chains pass, reset xsim 884 checks pass, floorplan passes (3.51% spares, 414 islands); macro room 0.132 ns rising and 0.004 ns falling at ss; clock check fails at ss (74 registers over 0.5 ns, worst u_walk_b/walk_entry[63]_reg +0.686 ns) and passes at ff; make exited 2 after 191 min (A0's first sign-off record, A1's sign-off and B0's checks)"
+ci_6814,6814bc6 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; machine otherwise idle),,,,,,,,"passed in 1150 s; the commit after it changes only README.rst and runs/runs.csv"
