@@ -118,6 +118,194 @@ dict set figures swapped_inputs $swapped
 
 mark "inputs swapped"
 
+# Size up cells of paths that come within 0.20 ns of missing setup at ss
+# once a swap has touched the extraction's timing, timed on the
+# extraction as above. Each data cell of the worst path is tried at every
+# larger drive of its function, and the change that gains its endpoint
+# the most is kept, while the worst slack at ss doesn't fall and hold
+# keeps the swaps' rule. An endpoint that no change helps is left. A swapped pin keeps the
+# extraction's node of its old net, so the swap's gain is an estimate: on
+# b0_rel10 the swap of u_fold_b/_2295_ stood at +0.074 ns and the routed
+# design at -0.105 ns. Without a swap the extraction stands, and only a
+# miss is sized.
+set size_limit 40
+set size_margin [expr {$swapped > 0 ? 0.20 : 0.0}]
+proc larger_masters {inst} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [master_of $inst] -> base drive]} {
+        return {}
+    }
+    set sizes [dict create]
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+        set name [get_name $cell]
+        if {![regexp "^${base}_(\\d+)\$" $name -> size] || $size <= $drive} {
+            continue
+        }
+        set barred 0
+        foreach pattern $::dont_use_cells {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            dict set sizes $size $name
+        }
+    }
+    lmap size [lsort -integer [dict keys $sizes]] {dict get $sizes $size}
+}
+proc path_cells {path} {
+    set cells {}
+    set names {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [$pin instance]
+        if {$cell eq "NULL" || $cell eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+            continue
+        }
+        if {[$inst getName] ni $names} {
+            lappend names [$inst getName]
+            lappend cells [list $cell $inst]
+        }
+    }
+    return $cells
+}
+set resized {}
+set exhausted {}
+lassign [slack_pair] setup_wns hold_wns
+while {[llength $resized] < $size_limit} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 \
+            -endpoint_path_count 1 -corner slow] {
+        if {[get_property $candidate slack] >= $size_margin} {
+            break
+        }
+        if {[get_full_name [get_property $candidate endpoint]] ni $exhausted} {
+            set path $candidate
+            break
+        }
+    }
+    if {$path eq ""} {
+        break
+    }
+    set endpoint [get_property $path endpoint]
+    set own [get_property $endpoint slack_max]
+    set best {}
+    foreach pair [path_cells $path] {
+        lassign $pair cell inst
+        set original [master_of $inst]
+        foreach master [larger_masters $inst] {
+            replace_cell $cell $master
+            lassign [slack_pair] setup hold
+            set trial [get_property $endpoint slack_max]
+            if {$trial > $own + 0.001 && $setup >= $setup_wns && $hold >= min($hold_wns, 0.05) &&
+                ($best eq "" || $trial > [lindex $best 3])} {
+                set best [list $cell $inst $master $trial $setup $hold $original]
+            }
+        }
+        replace_cell $cell $original
+    }
+    if {$best eq ""} {
+        lappend exhausted [get_full_name $endpoint]
+        continue
+    }
+    lassign $best cell inst master trial setup hold original
+    replace_cell $cell $master
+    puts [format "eco3: %s from %s to %s, setup at ss %.3f to %.3f ns at %s, worst %.3f ns" \
+        [$inst getName] $original $master $own $trial [get_full_name $endpoint] $setup]
+    set setup_wns $setup
+    set hold_wns $hold
+    lappend resized [$inst getName]
+}
+dict set figures resized_for_setup [llength $resized]
+
+mark "cells sized"
+
+# Give a clock buffer whose register or gate clock pins' slew at ss is
+# over 0.20 ns the next larger clock buffer that brings them under it. Sign-off takes clock pin
+# slew at tt, 150 ps at most, and these leaves come to about 0.62 of
+# their slew at ss there (b0_rel10: the ring leaf of u_ring.in_data, a
+# clkbuf_4 with 15 registers from the tree stage's leaf split, at
+# 0.287 ns at ss and 177 ps at tt). A0's worst clock pin of rel10 is at
+# 0.169 ns at ss. The hold rule of the swaps applies, and setup at ss must
+# not fall below zero or its value before.
+set clock_slew_limit 0.20
+proc pin_slew {pin} {
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+proc clock_sinks {} {
+    set pins [all_registers -clock_pins]
+    foreach gate [get_cells -quiet * -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp_*"] {
+        foreach pin [get_pins -of_objects $gate] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+proc clock_drivers {} {
+    set drivers [dict create]
+    foreach pin [clock_sinks] {
+        set slew [pin_slew $pin]
+        if {$slew <= $::clock_slew_limit} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [[lindex $driver 0] instance]
+        set inst [sta::sta_to_db_inst $cell]
+        if {![regexp {__clkbuf_\d+$} [master_of $inst]]} {
+            continue
+        }
+        set name [$inst getName]
+        if {![dict exists $drivers $name] || [lindex [dict get $drivers $name] 2] < $slew} {
+            dict set drivers $name [list $cell $inst $slew [get_nets -of_objects $pin]]
+        }
+    }
+    return $drivers
+}
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+    return $worst
+}
+set clock_resized 0
+dict for {name entry} [clock_drivers] {
+    lassign $entry cell inst slew net
+    set original [master_of $inst]
+    set chosen ""
+    foreach master [larger_masters $inst] {
+        replace_cell $cell $master
+        set trial [worst_sink_slew $net]
+        lassign [slack_pair] setup hold
+        if {$trial <= $clock_slew_limit && $hold >= min($hold_wns, 0.05) && $setup >= min($setup_wns, 0.0)} {
+            set chosen $master
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        replace_cell $cell $original
+        puts [format "eco3: clock buffer %s left, pins at %.3f ns at ss" $name $slew]
+        continue
+    }
+    puts [format "eco3: clock buffer %s from %s to %s, pins from %.3f to %.3f ns at ss" $name $original \
+        $chosen $slew $trial]
+    lappend resized $name
+    incr clock_resized
+    set setup_wns $setup
+    set hold_wns $hold
+}
+dict set figures resized_clock_buffers $clock_resized
+
+mark "clock buffers sized"
+
 est::set_parasitics_src placement
 
 mark "parasitics"
@@ -384,13 +572,15 @@ mark "late registers"
 set statuses [placement_statuses]
 set new_cells 0
 foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]]} {
+    if {[dict exists $places [$inst getName]] && [$inst getName] ni $resized} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     } else {
         $inst setPlacementStatus PLACED
-        incr new_cells
+        if {![dict exists $places [$inst getName]]} {
+            incr new_cells
+        }
     }
 }
 pad_cells
