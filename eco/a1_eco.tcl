@@ -324,11 +324,12 @@ proc pin_points {nets {skip {}}} {
 }
 
 # Take the free spare of a master that needs the least wire: the sum, over
-# its connections, of the distance to the nearest point of each. A spare
-# of the preferred island is taken first while it lies within the reach.
+# its connections, of the distance to the nearest point of each, the last
+# connection (its loads) counted by the given weight. A spare of the
+# preferred island is taken first while it lies within the reach.
 set island_reach [expr {300 * $dbu}]
 set taken {}
-proc take_spare {master_name connections {preferred ""}} {
+proc take_spare {master_name connections {preferred ""} {load_weight 1}} {
     set candidates {}
     foreach inst [$::block getInsts] {
         if {[master_of $inst] ne $master_name || [lsearch -exact $::taken $inst] >= 0 ||
@@ -337,7 +338,8 @@ proc take_spare {master_name connections {preferred ""}} {
         }
         set here [location $inst]
         set cost 0
-        foreach points $connections {
+        set weights [lreplace [lrepeat [llength $connections] 1] end end $load_weight]
+        foreach points $connections weight $weights {
             set nearest ""
             foreach point $points {
                 set gap [distance $here $point]
@@ -345,7 +347,7 @@ proc take_spare {master_name connections {preferred ""}} {
                     set nearest $gap
                 }
             }
-            incr cost $nearest
+            incr cost [expr {$weight * $nearest}]
         }
         set rank 1
         if {$preferred ne "" && [string match $preferred [$inst getName]] &&
@@ -491,6 +493,37 @@ proc island_centre {pattern} {
     }
     centre $points
 }
+# Group the loads that one gate can drive. An xor2_1 drives about 40 fF at
+# ss, and a load 130 um from the others took its slew to 1.85 ns against
+# 1.49 (rel10's A1, a1_sweep_tile_seed_2). Loads farther than the reach
+# from those nearest the fold's island get a second gate of their own,
+# placed by the wire that it drives: a first trial that counted all its
+# wires alike put it in the fold's island, 140 um from its load.
+set group_reach [expr {60 * $dbu}]
+set far_load_weight 4
+proc load_groups {loads island} {
+    set near {}
+    set far {}
+    set anchor ""
+    foreach load [lsort -command [list closer_to $island] $loads] {
+        set here [location [$load getInst]]
+        if {$anchor eq ""} {
+            set anchor $here
+        }
+        if {[distance $here $anchor] <= $::group_reach} {
+            lappend near $load
+        } else {
+            lappend far $load
+        }
+    }
+    if {[llength $far] == 0} {
+        return [list $near]
+    }
+    list $near $far
+}
+proc closer_to {point a b} {
+    expr {[distance [location [$a getInst]] $point] - [distance [location [$b getInst]] $point]}
+}
 for {set bit 0} {$bit < $seed_bits} {incr bit} {
     set seed [find_net "clear_seed\\\[$bit\\\]"]
     set pins {}
@@ -522,12 +555,28 @@ for {set bit 0} {$bit < $seed_bits} {incr bit} {
     }
     set tile_reg [find_inst "$fold/clear_tile\\\[$bit\\\]_reg"]
     set tile_tree [buffer_tree [[$tile_reg findITerm Q] getNet]]
-    set xor [take_spare sky130_fd_sc_hd__xor2_1 \
-        [list [pin_points $common $moved] [pin_points $tile_tree] $points] spare_${fold}_sweep_xor_*]
-    set tile_net [nearest_net $tile_tree [location $xor]]
-    set mixed [wire_spare $xor 2 [list A $common B $tile_net] a1_sweep_tile_seed_$bit]
-    foreach load $moved {
-        move_pin $load $mixed
+    set island [island_centre spare_${fold}_sweep_xor_*]
+    set groups [load_groups $moved $island]
+    set name a1_sweep_tile_seed_$bit
+    foreach group $groups {
+        set group_points {}
+        foreach load $group {
+            lappend group_points [location [$load getInst]]
+        }
+        set preferred spare_${fold}_sweep_xor_*
+        set load_weight 1
+        if {$group ne [lindex $groups 0]} {
+            set preferred ""
+            set load_weight $far_load_weight
+        }
+        set xor [take_spare sky130_fd_sc_hd__xor2_1 \
+            [list [pin_points $common $moved] [pin_points $tile_tree] $group_points] $preferred $load_weight]
+        set tile_net [nearest_net $tile_tree [location $xor]]
+        set mixed [wire_spare $xor 2 [list A $common B $tile_net] $name]
+        foreach load $group {
+            move_pin $load $mixed
+        }
+        set name a1_sweep_tile_seed_${bit}_far
     }
 }
 
@@ -718,7 +767,19 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        lift_antenna_runs $net [dict get $broken_layers $name]
+        set layers [dict get $broken_layers $name]
+        lift_antenna_runs $net $layers
+
+        # Lower the runs of the top layer, which has no layer above it. Two
+        # layers down the side walls are two thirds as tall (rel10's A1,
+        # clear_seed[6] on met5).
+        set top [lindex [split $routing_layers -] end]
+        if {$top in $layers} {
+            set level [[[[ord::get_db] getTech] findLayer $top] getRoutingLevel]
+            set below [[[[ord::get_db] getTech] findRoutingLayer [expr {$level - 2}]] getName]
+            set runs [move_guide_runs $net $top $below]
+            puts "antenna: [$net getName] breaks the rule on $top, guide runs from $top to $below: $runs"
+        }
     }
 }
 if {$violations > 0} {
