@@ -10,24 +10,29 @@
 # before (8_eco2, 9_finish and sign-off's electrical check of rel7). The
 # same build left one spare flop, spare_x1_y17_dff, 0.502 ns after the
 # register mean at ss, where the own clock check allows 0.5 ns; the
-# top-left leaves of the tree are its latest. This stage times the second
-# pass's
-# extraction, splits each long net that is over its slew or capacitance
-# limit with a buffer, moves each spare flop at the clock window's late
-# edge to a nearby leaf where that brings it nearer the mean,
-# legalizes the new cells alone and routes the changed nets again.
-# Detailed routing runs in sessions of flow/8_route.tcl, which make
-# starts.
+# top-left leaves of the tree are its latest. This stage times the
+# extraction of the stage before, sizes and swaps on paths near a setup
+# miss, sizes clock buffers over their slew, splits each long net that is
+# over its slew or capacitance limit with a buffer, moves each spare flop
+# at the clock window's late edge to a nearby leaf where that brings it
+# nearer the mean, legalizes the new cells alone and routes the changed
+# nets again. Detailed routing runs in sessions of flow/8_route.tcl, which
+# make starts.
+#
+# It runs twice: as 8_eco3 on the second pass's extraction, and as 8_eco4
+# on the extraction of 8_eco3, since a swap is timed without the wires
+# of its nets. The second round moves no spare flop.
 source [file join [file dirname [info script]] backend_common.tcl]
 source $flow_dir/routed_repair.tcl
 source $flow_dir/macro_clock.tcl
-set from_stage 8_eco2
-set eco_stage 8_eco3
+set from_stage $::env(ECO_FROM)
+set eco_stage $::env(ECO_STAGE)
+set move_spares $::env(ECO_MOVE_SPARES)
 open_stage $from_stage 1
 foreach corner {slow fast} {
     read_spef -corner $corner $build/${from_stage}_$corner.spef
 }
-set renamed_diodes [rename_diodes eco3_diode]
+set renamed_diodes [rename_diodes $::env(ECO_DIODE_PREFIX)]
 report_paths ${eco_stage}_before
 set figures [dict create renamed_diodes $renamed_diodes]
 dict for {name value} [dict merge [corner_slack] [electrical_figures]] {
@@ -35,101 +40,21 @@ dict for {name value} [dict merge [corner_slack] [electrical_figures]] {
 }
 set places [instance_places]
 
-# Give the latest net of each XOR or XNOR on a path that misses setup at
-# ss the cell's fastest input, timed on the extraction. The inputs are
-# interchangeable, but the first is the slowest, up to 0.4 ns in xnor3,
-# and synthesis picks them without the macros' late read data: on b0 the
-# fold read u_sig_b1 dout1[3] came to u_fold_b/_2295_/A and the path
-# missed by 0.24 to 0.61 ns (runs b0_rel10a and b0_rel10). A swap is kept
-# only where the setup slack at ss rises and hold at ff keeps at least
-# the lesser of its slack before and 0.05 ns. The changed nets are routed
-# again below with the rest.
+# Time the second pass's extraction and size up cells of paths within
+# 0.05 ns of missing setup at ss, which covers the moves of the sized
+# cells and the new routes of their nets. Each data cell of the worst
+# path is tried at every larger drive of its function, and the change
+# that gains its endpoint the most is kept, while the worst slack at ss
+# doesn't fall and hold at ff keeps at least the lesser of its slack
+# before and 0.05 ns. An endpoint that no change helps is left. The routed
+# repairs size on Steiner estimates, which on b0_rel10 put the fold read
+# net of u_fold_b/place4595 (buf_12, 228 fF) 0.3 ns early.
 proc slack_pair {} {
     set figures [corner_slack]
     list [dict get $figures setup_wns_slow_ns] [dict get $figures hold_wns_fast_ns]
 }
-proc swap_nets {inst first second} {
-    set a [$inst findITerm $first]
-    set b [$inst findITerm $second]
-    set net_a [$a getNet]
-    set net_b [$b getNet]
-    $a disconnect
-    $b disconnect
-    $a connect $net_b
-    $b connect $net_a
-}
-set swapped 0
-set tried {}
-lassign [slack_pair] setup_wns hold_wns
-while {$setup_wns < 0} {
-    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 \
-        -corner slow] 0]
-    set cells {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[$pin instance] eq "NULL" || [$pin instance] eq ""} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL" || $inst eq ""} {
-            continue
-        }
-        set master [[$inst getMaster] getName]
-        if {[regexp {__x(n)?or[23]_} $master] && [$inst getName] ni $tried && [$inst getName] ni $cells} {
-            lappend cells [$inst getName]
-        }
-    }
-    if {[llength $cells] == 0} {
-        break
-    }
-    foreach name $cells {
-        lappend tried $name
-        set inst [$::block findInst $name]
-        set inputs [lmap iterm [$inst getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {[$iterm getMTerm] getName} else {continue}
-        }]
-        set best {}
-        foreach first $inputs {
-            foreach second $inputs {
-                if {$first >= $second} {
-                    continue
-                }
-                swap_nets $inst $first $second
-                lassign [slack_pair] setup hold
-                if {$setup > $setup_wns && $hold >= min($hold_wns, 0.05) &&
-                    ($best eq "" || $setup > [lindex $best 2])} {
-                    set best [list $first $second $setup $hold]
-                }
-                swap_nets $inst $first $second
-            }
-        }
-        if {$best ne ""} {
-            lassign $best first second setup hold
-            swap_nets $inst $first $second
-            puts [format "eco3: %s inputs %s and %s swapped, setup at ss %.3f to %.3f ns" \
-                $name $first $second $setup_wns $setup]
-            set setup_wns $setup
-            set hold_wns $hold
-            incr swapped
-        }
-    }
-}
-dict set figures swapped_inputs $swapped
-
-mark "inputs swapped"
-
-# Size up cells of paths that come within 0.20 ns of missing setup at ss
-# once a swap has touched the extraction's timing, timed on the
-# extraction as above. Each data cell of the worst path is tried at every
-# larger drive of its function, and the change that gains its endpoint
-# the most is kept, while the worst slack at ss doesn't fall and hold
-# keeps the swaps' rule. An endpoint that no change helps is left. A swapped pin keeps the
-# extraction's node of its old net, so the swap's gain is an estimate: on
-# b0_rel10 the swap of u_fold_b/_2295_ stood at +0.074 ns and the routed
-# design at -0.105 ns. Without a swap the extraction stands, and only a
-# miss is sized.
 set size_limit 40
-set size_margin [expr {$swapped > 0 ? 0.20 : 0.0}]
+set size_margin 0.05
 proc larger_masters {inst} {
     if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [master_of $inst] -> base drive]} {
         return {}
@@ -222,6 +147,89 @@ while {[llength $resized] < $size_limit} {
 dict set figures resized_for_setup [llength $resized]
 
 mark "cells sized"
+
+# Give the latest net of each XOR or XNOR on a path that still misses
+# setup at ss the cell's fastest input. The inputs are interchangeable,
+# but the first is the slowest, up to 0.4 ns in xnor3, and synthesis
+# picks them without the macros' late read data: on b0 the fold read
+# u_sig_b1 dout1[3] came to u_fold_b/_2295_/A and the path missed by 0.24
+# to 0.61 ns (runs b0_rel10a and b0_rel10). A swap is kept only where the
+# setup slack at ss rises and hold at ff keeps at least the lesser of its
+# slack before and 0.05 ns. A swapped pin is no node of its new net's
+# extracted network, so it is timed without that net's wire, and the gain
+# is only an estimate: on b0_rel10 the swap stood at +0.074 ns and the
+# routed design at -0.105 ns. The next round times it on its own routes.
+# The changed nets are routed again below with the rest.
+proc swap_nets {inst first second} {
+    set a [$inst findITerm $first]
+    set b [$inst findITerm $second]
+    set net_a [$a getNet]
+    set net_b [$b getNet]
+    $a disconnect
+    $b disconnect
+    $a connect $net_b
+    $b connect $net_a
+}
+set swapped 0
+set tried {}
+lassign [slack_pair] setup_wns hold_wns
+while {$setup_wns < 0} {
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 \
+        -corner slow] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin instance] eq "NULL" || [$pin instance] eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || $inst eq ""} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {__x(n)?or[23]_} $master] && [$inst getName] ni $tried && [$inst getName] ni $cells} {
+            lappend cells [$inst getName]
+        }
+    }
+    if {[llength $cells] == 0} {
+        break
+    }
+    foreach name $cells {
+        lappend tried $name
+        set inst [$::block findInst $name]
+        set inputs [lmap iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {[$iterm getMTerm] getName} else {continue}
+        }]
+        set best {}
+        foreach first $inputs {
+            foreach second $inputs {
+                if {$first >= $second} {
+                    continue
+                }
+                swap_nets $inst $first $second
+                lassign [slack_pair] setup hold
+                if {$setup > $setup_wns && $hold >= min($hold_wns, 0.05) &&
+                    ($best eq "" || $setup > [lindex $best 2])} {
+                    set best [list $first $second $setup $hold]
+                }
+                swap_nets $inst $first $second
+            }
+        }
+        if {$best ne ""} {
+            lassign $best first second setup hold
+            swap_nets $inst $first $second
+            puts [format "eco3: %s inputs %s and %s swapped, setup at ss %.3f to %.3f ns" \
+                $name $first $second $setup_wns $setup]
+            set setup_wns $setup
+            set hold_wns $hold
+            incr swapped
+        }
+    }
+}
+dict set figures swapped_inputs $swapped
+
+mark "inputs swapped"
+
 
 # Give a clock buffer whose register or gate clock pins' slew at ss is
 # over 0.20 ns the next larger clock buffer that brings them under it. Sign-off takes clock pin
@@ -417,7 +425,7 @@ mark "long nets split"
 # +0.60 ns, past the window, on leaves of 209 to 214 um. The last two
 # cases are counted and printed.
 set window 0.5e-9
-set guard 0.40e-9
+set guard [expr {$move_spares ? 0.40e-9 : 1.0}]
 set leaf_aim 0.30e-9
 set leaf_span_um 350.0
 set leaf_reach_um 400.0

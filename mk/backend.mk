@@ -21,7 +21,7 @@ scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 drt: $(BUILD)/8_drt.odb
-eco: $(BUILD)/8_eco3.odb
+eco: $(BUILD)/8_eco4.odb
 finish: $(FINAL).gds
 flow: finish
 
@@ -47,7 +47,13 @@ $(BUILD)/stamps/8_eco3: flow/8_eco3.tcl flow/macro_clock.tcl flow/macro_clock_li
     flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl $(BUILD)/8_eco2.odb $(BUILD)/8_eco2_slow.spef \
     $(BUILD)/8_eco2_fast.spef FORCE
 	$(call stamp)
-$(BUILD)/stamps/9_finish: flow/9_finish.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/8_eco3.odb FORCE
+$(BUILD)/stamps/8_eco3_extract: flow/extract.tcl $(BACKEND_COMMON) flow/routed_repair.tcl $(BUILD)/8_eco3.odb FORCE
+	$(call stamp)
+$(BUILD)/stamps/8_eco4: flow/8_eco3.tcl flow/macro_clock.tcl flow/macro_clock_limits.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl \
+    flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl $(BUILD)/8_eco3.odb $(BUILD)/8_eco3_slow.spef \
+    $(BUILD)/8_eco3_fast.spef FORCE
+	$(call stamp)
+$(BUILD)/stamps/9_finish: flow/9_finish.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/8_eco4.odb FORCE
 	$(call stamp)
 $(BUILD)/stamps/9_stream: flow/backend_stream.py $(FINAL).def $(STREAM_LEFS) $(STREAM_GDS) FORCE
 	$(call stamp)
@@ -63,19 +69,33 @@ $(BUILD)/8_eco2_slow.spef: $(BUILD)/stamps/8_eco2_extract
 	    | tee $(LOGS)/8_eco2_extract.log | grep '^extract:'
 $(BUILD)/8_eco2_fast.spef: $(BUILD)/8_eco2_slow.spef ;
 
-# Final targeted ECO: the edits and global route in one session, then
-# detailed routing in sessions of flow/8_route.tcl. A route session that
-# stops on a pin without access point moves that cell, writes the
-# database and exits with code 3, and the next session goes on from it.
-$(BUILD)/8_eco3.odb: $(BUILD)/stamps/8_eco3
+# Final targeted ECO in two rounds: the edits and global route in one
+# session, then detailed routing in sessions of flow/8_route.tcl. A route
+# session that stops on a pin without access point moves that cell,
+# writes the database and exits with code 3, and the next session goes
+# on from it. $(1) is the round's stage, $(2) the stage it times, $(3) its
+# pass number and $(4) whether it moves spare flops.
+define final_eco
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	@mkdir -p $(LOGS)
-	set -o pipefail; openroad -no_init -no_splash -exit flow/8_eco3.tcl 2>&1 | tee $(LOGS)/8_eco3.log > /dev/null
+	set -o pipefail; ECO_FROM=$(2) ECO_STAGE=$(1) ECO_MOVE_SPARES=$(4) ECO_DIODE_PREFIX=eco$(3)_diode \
+	    openroad -no_init -no_splash -exit flow/8_eco3.tcl 2>&1 | tee $(LOGS)/$(1).log > /dev/null
 	@for session in 1 2 3 4; do \
-	    echo "8_eco3: route session $$session"; \
-	    ECO_STAGE=8_eco3 ECO_PASS=3 ECO_DIODE_PREFIX=eco3_diode ROUTE_SESSION=$$session \
-	        openroad -no_init -no_splash -exit flow/8_route.tcl >> $(LOGS)/8_eco3.log 2>&1; status=$$?; \
-	    test $$status -eq 3 || exit $$status; \
-	done; echo "8_eco3: still stopped after 4 route sessions"; exit 1
+	    echo "$(1): route session $$$$session"; \
+	    ECO_STAGE=$(1) ECO_PASS=$(3) ECO_DIODE_PREFIX=eco$(3)_diode ROUTE_SESSION=$$$$session \
+	        openroad -no_init -no_splash -exit flow/8_route.tcl >> $(LOGS)/$(1).log 2>&1; status=$$$$?; \
+	    test $$$$status -eq 3 || exit $$$$status; \
+	done; echo "$(1): still stopped after 4 route sessions"; exit 1
+endef
+$(eval $(call final_eco,8_eco3,8_eco2,3,1))
+$(eval $(call final_eco,8_eco4,8_eco3,4,0))
+
+# Extraction of the first round's routes, for the second
+$(BUILD)/8_eco3_slow.spef: $(BUILD)/stamps/8_eco3_extract
+	@mkdir -p $(LOGS)
+	set -o pipefail; EXTRACT_STAGE=8_eco3 openroad -no_init -no_splash -exit flow/extract.tcl 2>&1 \
+	    | tee $(LOGS)/8_eco3_extract.log | grep '^extract:'
+$(BUILD)/8_eco3_fast.spef: $(BUILD)/8_eco3_slow.spef ;
 
 # Final database, DEF, netlist and parasitics
 $(FINAL).odb: $(BUILD)/stamps/9_finish
