@@ -21,13 +21,13 @@
 #
 # It runs twice: as 8_eco3 on the second pass's extraction, and as 8_eco4
 # on the extraction of 8_eco3, since a swap is timed without the wires
-# of its nets. The second round moves no spare flop.
+# of its nets. The second round swaps no input and moves no spare flop.
 source [file join [file dirname [info script]] backend_common.tcl]
 source $flow_dir/routed_repair.tcl
 source $flow_dir/macro_clock.tcl
 set from_stage $::env(ECO_FROM)
 set eco_stage $::env(ECO_STAGE)
-set move_spares $::env(ECO_MOVE_SPARES)
+set first_round [expr {$::env(ECO_ROUND) == 1}]
 open_stage $from_stage 1
 foreach corner {slow fast} {
     read_spef -corner $corner $build/${from_stage}_$corner.spef
@@ -158,8 +158,10 @@ mark "cells sized"
 # slack before and 0.05 ns. A swapped pin is no node of its new net's
 # extracted network, so it is timed without that net's wire, and the gain
 # is only an estimate: on b0_rel10 the swap stood at +0.074 ns and the
-# routed design at -0.105 ns. The next round times it on its own routes.
-# The changed nets are routed again below with the rest.
+# routed design at -0.105 ns. The second round times it on its own routes
+# and swaps nothing, since on b0_rel10b it swapped the same pins back on
+# the same false gain. The changed nets are routed again below with the
+# rest.
 proc swap_nets {inst first second} {
     set a [$inst findITerm $first]
     set b [$inst findITerm $second]
@@ -173,7 +175,7 @@ proc swap_nets {inst first second} {
 set swapped 0
 set tried {}
 lassign [slack_pair] setup_wns hold_wns
-while {$setup_wns < 0} {
+while {$first_round && $setup_wns < 0} {
     set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 \
         -corner slow] 0]
     set cells {}
@@ -285,6 +287,7 @@ proc worst_sink_slew {net} {
     return $worst
 }
 set clock_resized 0
+set clock_left {}
 dict for {name entry} [clock_drivers] {
     lassign $entry cell inst slew net
     set original [master_of $inst]
@@ -300,7 +303,7 @@ dict for {name entry} [clock_drivers] {
     }
     if {$chosen eq ""} {
         replace_cell $cell $original
-        puts [format "eco3: clock buffer %s left, pins at %.3f ns at ss" $name $slew]
+        lappend clock_left [format "%s %.3f" $name $slew]
         continue
     }
     puts [format "eco3: clock buffer %s from %s to %s, pins from %.3f to %.3f ns at ss" $name $original \
@@ -311,8 +314,66 @@ dict for {name entry} [clock_drivers] {
     set hold_wns $hold
 }
 dict set figures resized_clock_buffers $clock_resized
+dict set figures clock_buffers_left [llength $clock_left]
+if {[llength $clock_left] > 0} {
+    set worst [lindex [lsort -real -decreasing -index 1 $clock_left] 0]
+    puts "eco3: [llength $clock_left] clock buffers over the slew left at their largest size,\
+        worst [lindex $worst 0] at [lindex $worst 1] ns at ss"
+}
 
 mark "clock buffers sized"
+
+# Split each XOR3 or XNOR3 on a path that still misses setup at ss into
+# an XOR2 of its other two inputs and a 2-input gate of the same drive
+# that takes the path's input last. The xnor3 on b0's fold read took 1.39
+# ns at ss from that input after the first round's swap and sizing, where
+# an xnor2 takes about 0.3 ns (8_eco4 of b0_rel10b, -0.041 ns after
+# sizing). Each split is kept without a trial, since the new pins have no
+# extracted wire to be timed on. The routes show its gain.
+proc split_xor3 {inst late} {
+    regexp {__x(n?)or3_(\d+)$} [master_of $inst] -> inverted drive
+    set others [lsearch -all -inline -not -exact {A B C} $late]
+    lassign [$inst getLocation] x y
+    set name [$inst getName]
+    set kind [expr {$inverted eq "n" ? "xnor2" : "xor2"}]
+    set pair [add_cell ${name}_pair sky130_fd_sc_hd__xor2_1 $x $y]
+    set last [add_cell ${name}_last sky130_fd_sc_hd__${kind}_$drive $x $y]
+    set pair_net [odb::dbNet_create $::block ${name}_pair]
+    [$pair findITerm A] connect [[$inst findITerm [lindex $others 0]] getNet]
+    [$pair findITerm B] connect [[$inst findITerm [lindex $others 1]] getNet]
+    [$pair findITerm X] connect $pair_net
+    [$last findITerm A] connect [[$inst findITerm $late] getNet]
+    [$last findITerm B] connect $pair_net
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    [$last findITerm [expr {$inverted eq "n" ? "Y" : "X"}]] connect $output
+    puts [format "eco3: %s split, %s last in %s" $name $late [master_of $last]]
+}
+set late_inputs [dict create]
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 \
+        -endpoint_path_count 1 -corner slow] {
+    if {[get_property $path slack] >= 0} {
+        break
+    }
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [$pin instance]
+        if {$cell eq "NULL" || $cell eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && $inst ne "" && [regexp {__xn?or3_\d+$} [master_of $inst]] &&
+            ![dict exists $late_inputs [$inst getName]]} {
+            dict set late_inputs [$inst getName] [get_property $pin lib_pin_name]
+        }
+    }
+}
+dict for {name late} $late_inputs {
+    split_xor3 [$block findInst $name] $late
+}
+dict set figures split_xor3 [dict size $late_inputs]
+
+mark "xor3 split"
 
 est::set_parasitics_src placement
 
@@ -425,7 +486,7 @@ mark "long nets split"
 # +0.60 ns, past the window, on leaves of 209 to 214 um. The last two
 # cases are counted and printed.
 set window 0.5e-9
-set guard [expr {$move_spares ? 0.40e-9 : 1.0}]
+set guard [expr {$first_round ? 0.40e-9 : 1.0}]
 set leaf_aim 0.30e-9
 set leaf_span_um 350.0
 set leaf_reach_um 400.0

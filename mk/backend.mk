@@ -74,11 +74,11 @@ $(BUILD)/8_eco2_fast.spef: $(BUILD)/8_eco2_slow.spef ;
 # session that stops on a pin without access point moves that cell,
 # writes the database and exits with code 3, and the next session goes
 # on from it. $(1) is the round's stage, $(2) the stage it times, $(3) its
-# pass number and $(4) whether it moves spare flops.
+# pass number and $(4) the round.
 define final_eco
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	@mkdir -p $(LOGS)
-	set -o pipefail; ECO_FROM=$(2) ECO_STAGE=$(1) ECO_MOVE_SPARES=$(4) ECO_DIODE_PREFIX=eco$(3)_diode \
+	set -o pipefail; ECO_FROM=$(2) ECO_STAGE=$(1) ECO_ROUND=$(4) ECO_DIODE_PREFIX=eco$(3)_diode \
 	    openroad -no_init -no_splash -exit flow/8_eco3.tcl 2>&1 | tee $(LOGS)/$(1).log > /dev/null
 	@for session in 1 2 3 4; do \
 	    echo "$(1): route session $$$$session"; \
@@ -88,7 +88,7 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	done; echo "$(1): still stopped after 4 route sessions"; exit 1
 endef
 $(eval $(call final_eco,8_eco3,8_eco2,3,1))
-$(eval $(call final_eco,8_eco4,8_eco3,4,0))
+$(eval $(call final_eco,8_eco4,8_eco3,4,2))
 
 # Extraction of the first round's routes, for the second
 $(BUILD)/8_eco3_slow.spef: $(BUILD)/stamps/8_eco3_extract
