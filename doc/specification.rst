@@ -792,6 +792,18 @@ within 0.30 ns of the mean and keep the span within 350 um, then to the leaf of 
 that bring it within 0.40 ns, and only then to the leaf that brings it nearest the mean. The window
 comes before the span: the top-edge spares have no leaf within 350 um that is early enough.
 
+The final targeted ECO runs in two rounds, ``8_eco3`` on the second pass's extraction and ``8_eco4``
+on the extraction of ``8_eco3``. Each round first sizes up the data cells of paths within 0.05 ns of a
+setup miss at ss, one change at a time. It keeps the larger drive that gains the path's endpoint most,
+provided the worst slack at ss does not fall and hold at ff keeps at least 0.05 ns or its value before.
+Where a path still misses in the first round, the inputs of an XOR or XNOR on it are swapped, so that
+the latest net takes the fastest input. A swapped pin is no node of its new net's extracted network
+and is timed without that net's wire, so only the second round, on the swap's own routes, shows its
+gain. Where a path of either round still misses after these steps, each XOR3 or XNOR3 on it becomes an
+XOR2 of its other inputs and a 2-input gate that takes the path's input last. A clock buffer whose register
+or gate clock pins are over 0.20 ns of slew at ss, about 125 ps at tt, takes the next larger clock
+buffer that brings them under that. Only the first round moves spare flops.
+
 Macro clock tolerances
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -991,7 +1003,8 @@ its own sign-off configuration with a frozen table.
    highest count becomes 503. The compare needs a few spare gates next to ``near_full``.
 2. The 9-bit tile index is XORed into bits 8:0 of the seed at the three places where the seed is
    applied (the clear sweep of each fold and the start of each check), so a list written to the wrong
-   tile is caught. This takes 27 XOR2 spares, nine at each place.
+   tile is caught. The RTL puts nine XOR2 at each place. In the layout the two folds share their
+   select, and the ECO takes 30 XOR2 spares (*Revision A1* in the ECO notes).
 
 The layout XOR of A1 against A0 through li1 must be empty.
 

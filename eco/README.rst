@@ -99,15 +99,16 @@ block. The run record *Revision A1, synthesis, bench and mutants* shows this.
    * - ``u_fold_b``, write data of ``u_sig_b0`` and ``u_sig_b1`` during the sweep
      - ``clear_seed``
      - ``clear_seed ^ {23'd0, clear_tile}``
-     - 9, for both folds
+     - 12, for both folds
    * - ``u_checker.check_sig[8:0]``, D input in ``S_READ``
      - ``disp_seed``
      - ``disp_seed ^ {23'd0, check_tile}``
      - 18, one on each bank's seed gate
 
 The patch puts one XOR per bit at each of the three places. In the layout, synthesis has merged
-some of those places, so the ECO splits its 27 gates differently: none for fold A, 9 for fold B and
-18 for the checker.
+some of those places, so the ECO places its gates differently: none for fold A, 12 for the sweep of
+both folds and 18 for the checker. Change 2 therefore uses 30 gates, which is the specification's
+limit with nothing to spare.
 
 The two folds' sweep counters (``u_fold_a.clear_tile`` and ``u_fold_b.clear_tile``) start together
 on ``clear_start`` and count alike, and ``clear_seed`` reaches the sweep selects of all four signature
@@ -115,6 +116,12 @@ banks through one buffer tree. One XOR2 per bit, with ``u_fold_b.clear_tile[i]``
 therefore sits on the last net of that tree that is common to the four selects and feeds both folds.
 The gates come from fold B's island at its sweep selects (``spare_u_fold_b_sweep_*``). Equivalence
 proves this with the counters matched.
+
+An ``xor2_1`` drives about 40 fF at ss. Where a select of that net lies more than 60 um from the
+selects nearest the island, it gets a second XOR2 of its own, chosen with the wire that it drives
+counted four times. On rel10's A0 this is the case for bits 1, 2 and 4, whose fold A select buffer
+stands 110 to 140 um west of the island. With one gate for both selects, bit 2's output came to
+1.85 ns of slew at ss against the limit of 1.49 ns.
 
 In the checker, synthesis merged the seed select with bank control's ``disp_bank ? seed_copy1 :
 seed_copy0``, so the netlist has no ``disp_seed`` net. Each bit takes ``seed_copy0[i]`` and
