@@ -40,8 +40,8 @@ dict for {name value} [dict merge [corner_slack] [electrical_figures]] {
 }
 set places [instance_places]
 
-# Time the second pass's extraction and size up cells of paths within
-# 0.05 ns of missing setup at ss, which covers the moves of the sized
+# Time the extraction of the stage before and size up cells of paths
+# within 0.05 ns of missing setup at ss, which covers the moves of the sized
 # cells and the new routes of their nets. Each data cell of the worst
 # path is tried at every larger drive of its function, and the change
 # that gains its endpoint the most is kept, while the worst slack at ss
@@ -234,13 +234,13 @@ mark "inputs swapped"
 
 
 # Give a clock buffer whose register or gate clock pins' slew at ss is
-# over 0.20 ns the next larger clock buffer that brings them under it. Sign-off takes clock pin
-# slew at tt, 150 ps at most, and these leaves come to about 0.62 of
-# their slew at ss there (b0_rel10: the ring leaf of u_ring.in_data, a
-# clkbuf_4 with 15 registers from the tree stage's leaf split, at
-# 0.287 ns at ss and 177 ps at tt). A0's worst clock pin of rel10 is at
-# 0.169 ns at ss. The hold rule of the swaps applies, and setup at ss must
-# not fall below zero or its value before.
+# over 0.20 ns the next larger clock buffer that brings them under it.
+# Sign-off takes clock pin slew at tt, 150 ps at most, and these leaves
+# come to about 0.62 of their slew at ss there (b0_rel10: the ring leaf
+# of u_ring.in_data, a clkbuf_4 with 15 registers from the tree stage's
+# leaf split, at 0.287 ns at ss and 177 ps at tt). A0's worst clock pin
+# of rel10 is at 0.169 ns at ss. Hold keeps the sizing's rule, and setup
+# at ss must not fall below zero or its value before.
 set clock_slew_limit 0.20
 proc pin_slew {pin} {
     expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
