@@ -149,3 +149,18 @@ b0_rel10,98a7b78 then 291acdc,B0 in rel10 (6 threads),-0.105,-0.105,0.081 (ff),0
 signoff_b0_rel10,98a7b78 (rel10's B0),B0 sign-off in the make,-0.105,,0.081,,0,36830 logic / 59727 placed,692694,"SIGNOFF FAIL: 27 passed; slack (-0.10472 ns, 1 endpoint) and clocks (ring registers 177.42 ps at tt, 15 pins; the port-skew pending row was stale at 0.295 ns) fail; record open; power 68.57 mW (macros 33.80, clock 22.62, registers 7.37, combinational 4.78); mutants 29/30 and 20/20; drc, lvs, ir pass"
 own_b0_rel10,98a7b78 (rel10's B0),make own-checks with B0's variables in the make,,,,,,,,"scan sim 8 chains pass, reset xsim 884 checks pass, floorplan passes (3.51% spares, 414 islands); macro room 0.132 ns rising and 0.004 ns falling at ss; clock check fails at ss (74 registers over 0.5 ns, worst u_walk_b/walk_entry[63]_reg +0.686 ns) and passes at ff; make exited 2 after 191 min (A0's first sign-off record, A1's sign-off and B0's checks)"
 ci_6814,6814bc6 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; machine otherwise idle),,,,,,,,"passed in 1150 s; the commit after it changes only README.rst and runs/runs.csv"
+a1_trial_rel10b,5da5105 (before the load weight),A1 ECO on rel10's A0 (trial; stopped),,,,,,,,"far seed gates of bits 1 and 2 taken from fold B's island 140 um from their load; stopped after the first route, and the load weight added"
+a1_trial2_rel10b,5da5105,A1 ECO on rel10's A0 (trial),0.295,0.000,0.075,,0,57869,752312,"change 2 uses 30 spares; clear_seed[6] lowered from met5 to met3 after the first route; 0 antenna nets after the second route; no slew or capacitance violation"
+e3b0,04a7fde,final targeted ECO session on b0_rel10's 8_eco2 (trial),,,,,,,,"swap -0.276 to +0.074 (estimate), 19 cells sized to +0.206 (estimate), ring leaf buffers clkbuf_4 to clkbuf_8"
+e3a0,04a7fde,final targeted ECO session on rel10's 8_eco2 (trial),0.294,,0.077,,,,,"no swap, no sizing, no clock pin over 0.20 ns at ss: nothing new"
+b0_rel10b_04a7fde,04a7fde,B0 8_eco3 to GDS in rel10's folder (6 threads),-0.160,,0.081 (ff),,0,,,"sizing on the swap's timing did not reach the routed design"
+e3b0r2,1033534,second round session on b0_rel10b's 8_eco3 of 421e0be (trial),,,,,,,,"sizing -0.070 to -0.041; u_fold_b/_2295_ and _2385_ split; 4 new cells; +0.101 on the placement estimate"
+a0_rel10b,1033534,A0 8_eco3 to GDS in rel10's folder (8 threads),0.294,0.000,0.077 (ff),,0,57869,752312,"8_eco3.odb identical byte for byte to rel10's; 8_eco4 changes nothing; 6_final.def identical to rel10's"
+b0_rel10b,1033534,B0 8_eco3 to GDS in rel10's folder (6 threads),0.026,0.000,0.081 (ff),,0,59729,692779,"8_eco3: 8 cells sized (-0.276 to -0.211), one swap, 3 clock buffers sized; extraction -0.070; 8_eco4: 2 cells sized (-0.041), 2 xnor3 split"
+a1_rel10b,1033534,A1 ECO on rel10b's A0 (8 threads),0.295,0.000,0.075,,0,57869,752312,"change 1 uses 2 spares, change 2 uses 30; 85 nets touched; 0 antenna nets after two routes; 0 router violations; li1 unchanged"
+signoff_rel10b_a0,1033534,A0 sign-off (-j 4),0.294,,0.077,,0,41544 synth / 57869 placed,752312,"SIGNOFF PASS: 30 passed; power 147.72 mW"
+signoff_a1_rel10b,51638d8,A1 sign-off with --record (-j 4),0.2945,,0.0753,,0,41523 synth / 57869 placed,752312,"SIGNOFF PASS: 30 passed, record not applicable; power 147.86 mW"
+checks_a1_rel10b,51638d8,make spare-count layout-xor,,,,,,,,"spare count PASS (2 and 30 gates, limit 30); layout XOR PASS, 32 layers through li1"
+signoff_b0_rel10b,51638d8,B0 sign-off with --record in make b0-signoff (6 threads),0.0259,,0.0814,,0,39621 synth / 59729 placed,692779,"SIGNOFF PASS: 29 passed, record not applicable; register clock pins 129.68 ps at tt; core port skew 0.287 ns at ss; power 68.58 mW; IR 0.51%; mutants control 18/20"
+own_b0_rel10b,51638d8,make own-checks with B0's variables in make b0-signoff,,,,,,,,"scan sim 8 chains pass, reset xsim 884 checks pass, floorplan passes (3.51% spares, 414 islands); clock check fails at ss (74 registers over 0.5 ns, worst u_walk_b/walk_entry[63]_reg +0.700 ns) and passes at ff; macro room 0.133/0.005 ns at ss"
+clock_slew_b0_rel10b,51638d8,make clock-slew at tt on signoff_b0_rel10b,,,,,,,,"worst 344.52 ps at u_walk_b/clock_gate_8_copy1/CLK (gate) on clknet_leaf_61_clk_buffered"
