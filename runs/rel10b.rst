@@ -55,7 +55,8 @@ before the run. A net that breaks the rule on the top layer has its met5 runs mo
      - empty, 32 layers
    * - Sign-off
      - FAIL, 28 passed
-     - **SIGNOFF PASS**, 30 passed, with ``--record``
+     - **SIGNOFF PASS**, 30 passed with ``--record``, then 31 passed with the record
+       (``signoff_a1_rel10b_final``)
 
 Change 2 now uses the specification's 30 gates exactly, so a later change of the seed gates would
 have no spare XOR2 left in that count.
@@ -123,7 +124,8 @@ largest size. Gate clock pins still reach 344.52 ps at tt (``make clock-slew``, 
      - 59,729, 692,779 um2
    * - Sign-off
      - FAIL, 27 passed
-     - **SIGNOFF PASS**, 29 passed, with ``--record``
+     - **SIGNOFF PASS**, 29 passed with ``--record``, then 30 passed with the record
+       (``signoff_b0_rel10b_final``)
 
 .. image:: final_b0.png
    :width: 700
@@ -137,6 +139,7 @@ Not run or open
 ===============
 
 - The own clock checks of A0 and B0 fail at ss, as in rel10.
-- The confirmation sign-offs of A1 and B0 without ``--record`` are listed in ``runs/runs.csv``.
+- A1's and B0's sign-offs with ``--record`` took the record item as not applicable. Each was run
+  again without it on the same layout and passed with the record.
 - Views (``make views``) of rel10b were not made.
 - No stage before the final targeted ECO ran again, so rel10's logs stand for them.

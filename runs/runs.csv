@@ -164,3 +164,5 @@ checks_a1_rel10b,51638d8,make spare-count layout-xor,,,,,,,,"spare count PASS (2
 signoff_b0_rel10b,51638d8,B0 sign-off with --record in make b0-signoff (6 threads),0.0259,,0.0814,,0,39621 synth / 59729 placed,692779,"SIGNOFF PASS: 29 passed, record not applicable; register clock pins 129.68 ps at tt; core port skew 0.287 ns at ss; power 68.58 mW; IR 0.51%; mutants control 18/20"
 own_b0_rel10b,51638d8,make own-checks with B0's variables in make b0-signoff,,,,,,,,"scan sim 8 chains pass, reset xsim 884 checks pass, floorplan passes (3.51% spares, 414 islands); clock check fails at ss (74 registers over 0.5 ns, worst u_walk_b/walk_entry[63]_reg +0.700 ns) and passes at ff; macro room 0.133/0.005 ns at ss"
 clock_slew_b0_rel10b,51638d8,make clock-slew at tt on signoff_b0_rel10b,,,,,,,,"worst 344.52 ps at u_walk_b/clock_gate_8_copy1/CLK (gate) on clknet_leaf_61_clk_buffered"
+signoff_a1_rel10b_final,10f7022,A1 sign-off on the recorded figures (-j 5),0.2945,,0.0753,,0,41523 synth / 57869 placed,752312,"SIGNOFF PASS: 31 passed, record passes (20 items)"
+signoff_b0_rel10b_final,10f7022,B0 sign-off on the recorded figures (-j 5),0.0259,,0.0814,,0,39621 synth / 59729 placed,692779,"SIGNOFF PASS: 30 passed, record passes (20 items)"
