@@ -135,6 +135,39 @@ floorplan check pass. The clock check fails at ss, with 74 registers more than 0
 and the worst, ``u_walk_b/walk_entry[63]_reg``, at +0.700 ns. Macro room is 0.133 ns rising and
 0.005 ns falling at ss.
 
+Mutant survivors of B0's draw
+=============================
+
+Sign-off's draw for B0 in rel10b left two control mutants alive (18 of 20 caught, bar 14). Both were
+examined with a lockstep bench, in which A1's bench drives the mutant while an unmutated copy runs
+beside it and every output is compared each cycle. A visible change (a fold write-address bit stuck
+at 0) failed that bench in two runs, as a control. Neither survivor can change a port, so no test
+was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Mutant
+     - Why no port differs
+     - Evidence
+   * - 103, ``u_bank_ctrl.swept_a`` inverted
+     - Both folds and the list writer sweep words 0 to 383 from the same ``clear_start`` on one
+       clock and reset, so their done pulses come in the same cycle. The three done latches never
+       hold a one, and ``swept`` is ``sweeping & clear_done`` whatever ``swept_a`` holds.
+     - k-induction proof of the invariants (SymbiYosys, 1.4 s), which fails with a list sweep one
+       word longer; 12 of 12 lockstep runs with no port mismatch in 594,115 cycles
+   * - 98, ``hold_bank`` not loaded in ``S_DONE`` (B0's checker)
+     - With bank 1 the checker leaves ``S_HOLD`` one cycle early. ``disp_done`` takes the bank out of
+       DISPATCH at the next edge and no bank can enter it in that cycle, so ``disp_active`` is low
+       and the sampled request-ready is low: no request is taken, and a cycle later the registers
+       agree but for ``hold_bank``, which only ``S_HOLD`` reads.
+     - PDR proof of the two hold-state lemmas (53 s), which fails on the mutant's checker; the step
+       from them to the ports is argued by hand. 12 of 12 lockstep runs with no port mismatch
+
+The harnesses bring internal registers out of copies of the RTL, so they are kept outside the
+repository. Two full two-copy comparisons did not finish in 5 minutes and were stopped.
+
 Not run or open
 ===============
 
