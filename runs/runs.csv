@@ -166,4 +166,4 @@ own_b0_rel10b,51638d8,make own-checks with B0's variables in make b0-signoff,,,,
 clock_slew_b0_rel10b,51638d8,make clock-slew at tt on signoff_b0_rel10b,,,,,,,,"worst 344.52 ps at u_walk_b/clock_gate_8_copy1/CLK (gate) on clknet_leaf_61_clk_buffered"
 signoff_a1_rel10b_final,10f7022,A1 sign-off on the recorded figures (-j 5),0.2945,,0.0753,,0,41523 synth / 57869 placed,752312,"SIGNOFF PASS: 31 passed, record passes (20 items)"
 signoff_b0_rel10b_final,10f7022,B0 sign-off on the recorded figures (-j 5),0.0259,,0.0814,,0,39621 synth / 59729 placed,692779,"SIGNOFF PASS: 30 passed, record passes (20 items)"
-ci_c670,c670727 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; views of rel10b not yet running),,,,,,,,"passed in 1182 s"
+ci_c670,c670727 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; views of rel10b not yet running),,,,,,,,"passed in 960 s"
