@@ -175,9 +175,10 @@ and from its RTL work (B9).
      - The high time of ``clk`` is specified as 45% to 55% of the period, and the SDC adds 0.615 ns to
        the setup uncertainty of every path from a falling to the next rising edge. Both loops must
        close with it.
-     - Fixed in the specification and the functional SDC. Sign-off timing at ss in ``func`` (run
-       ``signoff_r1``): the fold loops, timed with the allowance, still miss by 0.573 ns after
-       routing, so the case stays open in the pending list
+     - Fixed in the specification and the functional SDC. With the allowance the fold loops missed
+       by 0.573 ns after routing in ``signoff_r1``. They close in sign-off at ss in ``func`` on A0
+       (+0.294 ns, ``signoff_rel10b_a0``), A1 (+0.295 ns, ``signoff_a1_rel10b_final``) and B0
+       (+0.026 ns, ``signoff_b0_rel10b_final``)
    * - 6
      - The signature macros are clocked 1.0 ns ahead of the registers at ss and about 0.4 ns at ff, so
        every path out of them into the folds, the checker's near-end registers and the scan flops
@@ -383,8 +384,9 @@ and from its RTL work (B9).
      - Registers that drive a top output or take a top input on their data or enable keep their hold
        multiplexers on the ungated tree. Synthesis lists them (832 in B0).
      - Port budgets pass in sign-off's slack check on B0 (``signoff_b0_r1``). Sign-off counts 827
-       registers at the ports, some of them beyond the one cell that synthesis looks through, and one
-       of those, gated, is 0.551 ns from the mean (open in ``signoff/pending``)
+       registers at the ports, some of them beyond the one cell that synthesis looks through. In
+       ``signoff_b0_r1`` one of those, gated, was 0.551 ns from the mean; in
+       ``signoff_b0_rel10b_final`` the 830 core port registers are within 0.287 ns at ss
    * - B5
      - A bound of 110 mW was set before the workload's activity was counted.
      - medium
