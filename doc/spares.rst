@@ -11,7 +11,7 @@ whose low output ties every input of the island's gates and the flip-flop's data
 are left open. The flip-flop's clock pin is a leaf of the core clock tree. How the islands are sized
 and placed is given in the *Tile binner specification* under "Spare islands".
 
-A0 holds 3,372 spare cells (release run ``rel7``): 414 window islands, placed and fixed before the
+A0 holds 3,372 spare cells (runs ``rel7`` to ``rel10``): 414 window islands, placed and fixed before the
 clock tree, the four XOR islands and 418 tie cells.
 
 .. list-table::
@@ -76,9 +76,8 @@ distance from the point. For the three XOR2 cells nearest to (1800, 700) um::
         '$1 == kind && $8 == "-" { printf "%8.1f %s %s %s\n", sqrt(($4 - x)^2 + ($5 - y)^2), $3, $4, $5 }' \
         build/checks_a1/spare_map_a1.txt | sort -n | head -3
 
-On A0's map (``doc/spare_map.txt``, run ``rel7``) the first line is ``31.6 spare_u_checker_seed_xor_5
-1772.38 715.36``. Use the A1 map once A1
-exists, so that spares which A1 already uses are left out. The distance is taken between cell
+On A0's map (``doc/spare_map.txt``, run ``rel10``) the first line is ``8.8 spare_u_checker_seed_xor_4
+1794.00 693.60``. Use the A1 map once A1 exists, so that spares which A1 already uses are left out. The distance is taken between cell
 origins, so allow for the width of the cell when you estimate the length of a wire.
 
 
