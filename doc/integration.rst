@@ -111,17 +111,17 @@ clock pin.
      - at tt
      - at ff
    * - ``clk``
-     - 4.381 ns
-     - 2.481 ns
-     - 1.645 ns
-   * - ``ring_clk``
-     - 4.491 ns
+     - 4.308 ns
      - 2.437 ns
-     - 1.596 ns
+     - 1.618 ns
+   * - ``ring_clk``
+     - 4.369 ns
+     - 2.379 ns
+     - 1.556 ns
 
-The figures come from the views of the release run of A0 (``rel9``, run ``views_rel9``). A1's views of
-the same run give the same figures within 0.006 ns (``clk`` 4.387, 2.484 and 1.646 ns; ``ring_clk``
-4.488, 2.436 and 1.595 ns). They are the mean arrival of
+The figures come from the views of A0 in run ``rel10b`` (``views_rel10b``). A1's views of the same
+run give the same figures within 0.004 ns (``clk`` 4.304, 2.436 and 1.617 ns; ``ring_clk`` 4.368,
+2.378 and 1.555 ns). B0 has no views yet. They are the mean arrival of
 each clock at its registers, from an ideal edge at the port with extracted parasitics, one corner a
 session. ``make views`` writes them to
 ``clock_insertion_CORNER.txt`` beside the views, and they also lie inside the Liberty models' arcs.
