@@ -11,7 +11,7 @@ VIEW_FILES := tile_binner.gds tile_binner.lef tile_binner.v tile_binner_power.v 
     $(foreach corner,$(VIEW_CORNERS),tile_binner_$(corner).spef tile_binner_$(corner).lib) \
     tile_binner_func.sdc tile_binner_shift.sdc $(foreach corner,$(VIEW_CORNERS),clock_insertion_$(corner).txt)
 
-.PHONY: views views-a0 views-a1
+.PHONY: views views-a0 views-a1 views-b0
 
 views: views-a0 views-a1
 
@@ -55,6 +55,10 @@ endef
 
 $(eval $(call view_rules,a0,$(VIEW_A0)))
 $(eval $(call view_rules,a1,$(VIEW_A1)))
+
+# B0's views, from its final database (make b0-finish first)
+VIEW_B0 ?= $(B0_FLOW)/6_final
+$(eval $(call view_rules,b0,$(VIEW_B0)))
 
 # Spare map, spare count and layout XOR of A1 against A0
 .PHONY: spare-map spare-map-a1 spare-map-doc spare-count spare-count-selftest \
