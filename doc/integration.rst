@@ -121,7 +121,10 @@ clock pin.
 
 The figures come from the views of A0 in run ``rel10b`` (``views_rel10b``). A1's views of the same
 run give the same figures within 0.004 ns (``clk`` 4.304, 2.436 and 1.617 ns; ``ring_clk`` 4.368,
-2.378 and 1.555 ns). B0 has no views yet. They are the mean arrival of
+2.378 and 1.555 ns). B0's tree runs through its clock gates and is later: ``clk`` 5.569, 3.120 and
+2.069 ns, ``ring_clk`` 5.421, 2.928 and 1.892 ns at ss, tt and ff (``views_b0_rel10b``), so a chip
+that takes B0 in place of A1 must drive its clock ports about 1.2 ns earlier at ss. They are the
+mean arrival of
 each clock at its registers, from an ideal edge at the port with extracted parasitics, one corner a
 session. ``make views`` writes them to
 ``clock_insertion_CORNER.txt`` beside the views, and they also lie inside the Liberty models' arcs.

@@ -174,6 +174,7 @@ Not run or open
 - The own clock checks of A0 and B0 fail at ss, as in rel10.
 - A1's and B0's sign-offs with ``--record`` took the record item as not applicable. Each was run
   again without it on the same layout and passed with the record.
-- A0's and A1's views were made after the sign-offs (``views_rel10b``), and the integration notes
-  take their insertion delays. B0 has no views.
+- The views of A0, A1 and B0 were made after the sign-offs (``views_rel10b``, ``views_b0_rel10b``),
+  and the integration notes take their insertion delays. B0's clock arrives 1.26 ns later than A0's
+  at ss, through its clock gates.
 - No stage before the final targeted ECO ran again, so rel10's logs stand for them.
