@@ -43,15 +43,13 @@ $(BUILD)/stamps/8_eco2: flow/8_eco2.tcl flow/8_eco.tcl constraints/shift.sdc $(B
 	$(call stamp)
 $(BUILD)/stamps/8_eco2_extract: flow/extract.tcl $(BACKEND_COMMON) flow/routed_repair.tcl $(BUILD)/8_eco2.odb FORCE
 	$(call stamp)
-$(BUILD)/stamps/8_eco3: flow/8_eco3.tcl flow/macro_clock.tcl flow/macro_clock_limits.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl \
-    flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl $(BUILD)/8_eco2.odb $(BUILD)/8_eco2_slow.spef \
-    $(BUILD)/8_eco2_fast.spef FORCE
+FINAL_ECO_SCRIPTS := flow/8_eco3.tcl flow/macro_clock.tcl flow/macro_clock_limits.tcl $(BACKEND_COMMON) \
+    flow/routed_repair.tcl flow/guides.tcl flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl
+$(BUILD)/stamps/8_eco3: $(FINAL_ECO_SCRIPTS) $(BUILD)/8_eco2.odb $(BUILD)/8_eco2_slow.spef $(BUILD)/8_eco2_fast.spef FORCE
 	$(call stamp)
 $(BUILD)/stamps/8_eco3_extract: flow/extract.tcl $(BACKEND_COMMON) flow/routed_repair.tcl $(BUILD)/8_eco3.odb FORCE
 	$(call stamp)
-$(BUILD)/stamps/8_eco4: flow/8_eco3.tcl flow/macro_clock.tcl flow/macro_clock_limits.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl \
-    flow/antenna_lift.tcl flow/drt_access.tcl flow/8_route.tcl $(BUILD)/8_eco3.odb $(BUILD)/8_eco3_slow.spef \
-    $(BUILD)/8_eco3_fast.spef FORCE
+$(BUILD)/stamps/8_eco4: $(FINAL_ECO_SCRIPTS) $(BUILD)/8_eco3.odb $(BUILD)/8_eco3_slow.spef $(BUILD)/8_eco3_fast.spef FORCE
 	$(call stamp)
 $(BUILD)/stamps/9_finish: flow/9_finish.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/8_eco4.odb FORCE
 	$(call stamp)
