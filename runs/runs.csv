@@ -170,4 +170,5 @@ ci_c670,c670727 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; v
 views_rel10b,ff5fe5d,make views on rel10b (A0 and A1; 8 threads),,,,,,,,"A0: 8_eco3 and 8_eco4 of A0 ran again first (edcef0d changed comments of flow/8_eco3.tcl) and wrote the same databases byte for byte; GDS, LEF, netlists, SPEF and Liberty at ss/tt/ff, SDC of both modes for A0 and A1; insertion clk 4.308/2.437/1.618 ns, ring_clk 4.369/2.379/1.556 ns at ss/tt/ff (A1 within 0.004 ns)"
 ci_ef54,ef54db9 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; machine otherwise idle),,,,,,,,"passed in 928 s; the commit after it changes only README.rst and runs/runs.csv"
 views_b0_rel10b,ab37256,make views-b0 on b0_rel10b (8 threads),,,,,,,,"GDS, LEF, netlists, SPEF and Liberty at ss/tt/ff, SDC of both modes; insertion clk 5.569/3.120/2.069 ns, ring_clk 5.421/2.928/1.892 ns at ss/tt/ff"
-b0_rel10b_again,ab37256+1 (FINAL_ECO_SCRIPTS),B0 8_eco3 and 8_eco4 again at head (6 threads),0.026,,0.081 (ff),,,,,"stamps changed by edcef0d (comments); 8_eco3.odb and 8_eco4.odb identical byte for byte to b0_rel10b, so 9_finish did not run"
+b0_rel10b_again,b1bb91f,B0 8_eco3 and 8_eco4 again at head (6 threads),0.026,,0.081 (ff),,,,,"stamps changed by edcef0d (comments); 8_eco3.odb and 8_eco4.odb identical byte for byte to b0_rel10b, so 9_finish did not run"
+ci_c968,c968400 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; machine otherwise idle),,,,,,,,"passed in 987 s; the commit after it changes only README.rst and runs/runs.csv"
