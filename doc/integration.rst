@@ -333,4 +333,5 @@ its tree stage on the workload (estimate ``b0_cts``), against 139.0 mW for A0 at
 148.6 mW at A0's sign-off. B0's bound is 100 mW on the same workload, with the static drop limit and
 the 5 mW estimate for each macro unchanged.
 
-B0's views and insertion delays come from its own sign-off run, which has not been made yet.
+B0's views come from its own signed-off layout (``views_b0_rel10b``), and its insertion delays are
+given under *Clocks* above.
