@@ -204,11 +204,16 @@ module tbin_ring #(
   // Toggle the request from a registered launch. A ring reset clears the
   // state bits one at a time and can decode a launch for an instant, so only
   // a single flop of the ring reset may feed the toggle: its reset can then
-  // withhold a toggle but never cause one.
-  reg launch_pulse;
+  // withhold a toggle but never cause one. The core reset clears the same
+  // flop, so that a launch taken while the core reset is seen on the ring
+  // side never toggles the request after that reset ends: core_down, which
+  // follows two ring edges later, then abandons the access with an error,
+  // and the core must not perform it.
+  reg  launch_pulse;
+  wire launch_rst_n = ring_rst_n & core_rst_ring_n;
 
-  always @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n)
+  always @(posedge ring_clk or negedge launch_rst_n) begin
+    if (!launch_rst_n)
       launch_pulse <= 1'b0;
     else
       launch_pulse <= launch;
