@@ -22,6 +22,17 @@ GATE_TYPES = {
 PASS_TYPES = {"$_BUF_", "$_NOT_"}
 TEST_PORTS = ("scan_mode", "scan_en")
 
+# Gates that can join two resets. Each gives the level that inputs A and B
+# have while their resets are asserted, and the level of the output then.
+JOINING_GATES = {
+    "$_AND_": ((0, 0), 0),
+    "$_NAND_": ((0, 0), 1),
+    "$_OR_": ((1, 1), 1),
+    "$_NOR_": ((1, 1), 0),
+    "$_ANDNOT_": ((0, 1), 0),
+    "$_ORNOT_": ((1, 0), 1),
+}
+
 
 class Failure(Exception):
     pass
@@ -98,14 +109,28 @@ def base_name(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
+def label(resets):
+    return " ".join(sorted(resets))
+
+
+def verb(resets):
+    return "is" if len(resets) == 1 else "are"
+
+
 class Netlist:
-    def __init__(self, path, top):
+    def __init__(self, path, top, resets):
         try:
             with open(path) as source:
                 modules = json.load(source)["modules"]
             module = modules[top]
         except (OSError, ValueError, KeyError) as error:
             raise Failure(f"cannot read netlist {path}: {error}")
+
+        self.resets = resets
+        self.net_names = {}
+        for net, entry in sorted(module["netnames"].items(), key=lambda item: (item[1].get("hide_name", 0), len(item[0]))):
+            for bit in entry["bits"]:
+                self.net_names.setdefault(bit, net)
 
         self.driver = {}
         for port, entry in module["ports"].items():
@@ -124,12 +149,17 @@ class Netlist:
             match = FLOP_TYPE.match(kind)
             if match:
                 family, polarity = match.groups()
+                reset_value = None
                 if (family, len(polarity)) in (("DFF", 3), ("DFFE", 4)):
                     asynchronous = ["R"]
+                    active = polarity[1]
+                    reset_value = int(polarity[2])
                 elif family.startswith("DFFSR"):
                     asynchronous = ["S", "R"]
+                    active = polarity[1:3]
                 else:
                     asynchronous = []
+                    active = ""
             elif kind.startswith("$") and kind not in GATE_TYPES:
                 raise Failure(f"cell type {kind} ({name}) is not handled")
             directions = cell["port_directions"]
@@ -145,6 +175,8 @@ class Netlist:
                     "name": register_name(name),
                     "clock_bit": connections["C"][0],
                     "reset_bits": [connections[pin][0] for pin in asynchronous],
+                    "reset_levels": [1 if level == "P" else 0 for level in active],
+                    "reset_value": reset_value,
                     "data_bits": [connections[pin][0] for pin in connections
                                   if directions[pin] == "input" and pin != "C" and pin not in asynchronous],
                 }
@@ -169,36 +201,94 @@ class Netlist:
                 raise Failure(f"clock net through {source} ({cell['type']}) is not traced")
         raise Failure(f"clock net {bit} has no source")
 
+    # Follow a reset net back to the reset ports that assert it, and give the
+    # level of the net while they are asserted (None for a port that is not
+    # a reset of the design)
     def trace_reset(self, bit, depth=0):
+        inverted = False
         seen = set()
         while isinstance(bit, int) and bit not in seen:
             seen.add(bit)
             source, pin = self.driver.get(bit, (None, None))
             if source == "port":
-                return pin
+                resets, level = frozenset([pin]), self.resets.get(pin)
+                break
             cell = self.cells.get(source)
             if cell is None:
-                break
+                raise Failure(f"reset net {bit} has no source")
             if cell["type"] in PASS_TYPES:
+                inverted ^= cell["type"] == "$_NOT_"
                 bit = cell["connections"]["A"][0]
             elif source in self.flops and depth < 8:
-                return self.synchroniser_domain(source, depth + 1)
+                resets, level = self.synchroniser_domain(source, depth + 1)
+                break
+            elif cell["type"] in JOINING_GATES and depth < 8:
+                resets, level = self.joined_resets(source, bit, depth + 1)
+                break
             else:
                 raise Failure(f"reset net through {source} ({cell['type']}) is not traced")
-        raise Failure(f"reset net {bit} has no source")
+        else:
+            raise Failure(f"reset net {bit} has no source")
+        if level is not None and inverted:
+            level = 1 - level
+        return resets, level
+
+    # Trace each asynchronous pin of a register, and refuse a pin that is
+    # held active while its resets are released
+    def register_resets(self, name, depth=0):
+        flop = self.flops[name]
+        found = []
+        for bit, active in zip(flop["reset_bits"], flop["reset_levels"]):
+            resets, level = self.trace_reset(bit, depth)
+            if level is not None and level != active:
+                raise Failure(f"{flop['name']} is held in reset while {label(resets)} {verb(resets)} released")
+            found.append(resets)
+        return found
 
     # Accept a register as a reset source only when it is a stage of a reset
-    # synchroniser: a constant or the stage before it on D, and its own reset.
+    # synchroniser. Its D input must lead back through stages of the same
+    # reset to the released level, which also refuses the output of a data
+    # synchroniser that shares that reset.
     def synchroniser_domain(self, name, depth):
         flop = self.flops[name]
-        if len(flop["reset_bits"]) != 1 or len(flop["data_bits"]) != 1:
-            raise Failure(f"reset comes from register {flop['name']}, which is not a reset synchroniser stage")
-        data = flop["data_bits"][0]
-        if isinstance(data, int):
+        refused = Failure(f"reset comes from register {flop['name']}, which is not a reset synchroniser stage")
+        stage = flop
+        for _ in range(8):
+            if (len(stage["reset_bits"]) != 1 or len(stage["data_bits"]) != 1
+                    or stage["reset_bits"] != flop["reset_bits"] or stage["reset_value"] != flop["reset_value"]):
+                raise refused
+            data = stage["data_bits"][0]
+            if not isinstance(data, int):
+                if data != str(1 - flop["reset_value"]):
+                    raise refused
+                break
             source, _ = self.driver.get(data, (None, None))
-            if source not in self.flops or self.flops[source]["reset_bits"] != flop["reset_bits"]:
-                raise Failure(f"reset comes from register {flop['name']}, which is not a reset synchroniser stage")
-        return self.trace_reset(flop["reset_bits"][0], depth)
+            if source not in self.flops:
+                raise refused
+            stage = self.flops[source]
+        else:
+            raise refused
+        resets = self.register_resets(name, depth)[0]
+        level = flop["reset_value"] if all(port in self.resets for port in resets) else None
+        return resets, level
+
+    # Join the resets on the two inputs of a gate, which must assert its
+    # output whenever either of them is asserted
+    def joined_resets(self, name, bit, depth):
+        kind = self.cells[name]["type"]
+        wanted, output = JOINING_GATES[kind]
+        net = f"reset net {self.net_names.get(bit, bit)} through {name} ({kind})"
+        inputs = [self.trace_reset(self.cells[name]["connections"][pin][0], depth) for pin in ("A", "B")]
+        for resets, level in inputs:
+            if level is None:
+                raise Failure(f"{net} takes {label(resets)}, which is not a reset of the design")
+        released = [resets for (resets, level), want in zip(inputs, wanted) if level != want]
+        if len(released) == 2:
+            raise Failure(f"{net} is asserted only while {label(released[0])} and {label(released[1])} "
+                          f"are asserted together")
+        if released:
+            raise Failure(f"{net} is asserted while {label(released[0])} {verb(released[0])} released")
+        return inputs[0][0] | inputs[1][0], output
 
     def sources(self, name):
         found = set()
@@ -276,32 +366,35 @@ def main():
     except (OSError, ValueError) as error:
         raise Failure(f"cannot read {arguments.design}: {error}")
     top, netlist_path = synthesize(design, arguments.design, replace, out)
+    resets = [entry for entry in [design.get("reset")] + (design.get("more_resets") or []) if entry]
 
     # Read the netlist
-    netlist = Netlist(netlist_path, top)
+    netlist = Netlist(netlist_path, top, {entry["port"]: 0 if entry.get("active", "low") == "low" else 1
+                                          for entry in resets})
     flops = netlist.flops
     progress(f"read {netlist_path}: {len(netlist.cells)} cells, {len(flops)} flip-flops")
 
-    # Trace every register's clock and reset
-    for flop in flops.values():
+    # Trace every register's clock and resets. A register whose reset net
+    # joins several resets is in the domain of each.
+    for name, flop in flops.items():
         flop["clock"] = netlist.trace_clock(flop["clock_bit"])
-        domains = {netlist.trace_reset(bit) for bit in flop["reset_bits"]}
+        domains = set(netlist.register_resets(name))
         if len(domains) > 1:
-            raise Failure(f"{flop['name']} is set and cleared by different resets: {' '.join(sorted(domains))}")
-        flop["domain"] = domains.pop() if domains else None
-    resets = [entry["port"] for entry in [design.get("reset")] + (design.get("more_resets") or []) if entry]
-    for port in resets:
-        if not any(flop["domain"] == port for flop in flops.values()):
+            raise Failure(f"{flop['name']} is set and cleared by different resets: "
+                          f"{' '.join(sorted(label(domain) for domain in domains))}")
+        flop["domain"] = domains.pop() if domains else frozenset()
+    for port in [entry["port"] for entry in resets]:
+        if not any(port in flop["domain"] for flop in flops.values()):
             raise Failure(f"no register is cleared or set by {port}")
     groups = defaultdict(int)
     for flop in flops.values():
-        groups[(flop["clock"], flop["domain"] or "none")] += 1
+        groups[(flop["clock"], label(flop["domain"]) or "none")] += 1
     progress("registers by clock and reset:")
     for (clock, domain), count in sorted(groups.items()):
         print(f"    {clock:10s} {domain:12s} {count:6d}")
     with open(out / "registers.txt", "w") as listing:
         for flop in sorted(flops.values(), key=lambda item: item["name"]):
-            listing.write(f"{flop['name']} {flop['clock']} {flop['domain'] or 'none'}\n")
+            listing.write(f"{flop['name']} {flop['clock']} {label(flop['domain']) or 'none'}\n")
 
     # Find each register's sources on its own clock
     progress("tracing data cones")
@@ -312,7 +405,7 @@ def main():
     # A register with no reset carries the resets of the registers that
     # load it on its clock, since its value can change one edge after one
     # of theirs does
-    carried = {name: {flop["domain"]} if flop["domain"] else set() for name, flop in flops.items()}
+    carried = {name: set(flop["domain"]) for name, flop in flops.items()}
     changed = True
     while changed:
         changed = False
@@ -332,23 +425,22 @@ def main():
     for (clock, domains), count in sorted(held.items()):
         print(f"    {clock:10s} {domains:12s} {count:6d}")
 
-    # Collect crossings by register
+    # Collect crossings by register. A source crosses when it carries a
+    # reset that does not also clear the register that it feeds.
     crossings = defaultdict(lambda: {"bits": set()})
     for name, flop in flops.items():
         if not flop["domain"]:
             continue
         for source in feeds[name]:
-            if flops[source]["domain"] == flop["domain"]:
-                continue
-            others = carried[source] - {flop["domain"]}
+            others = carried[source] - flop["domain"]
             if not others:
                 continue
             key = (base_name(flops[source]["name"]), base_name(flop["name"]))
             crossing = crossings[key]
             crossing["bits"].add((source, name))
             crossing["clock"] = flop["clock"]
-            crossing["from"] = flops[source]["domain"] or "none, carries " + " ".join(sorted(others))
-            crossing["to"] = flop["domain"]
+            crossing["from"] = label(flops[source]["domain"]) or "none, carries " + label(others)
+            crossing["to"] = label(flop["domain"])
 
     with open(out / "crossings.txt", "w") as listing:
         for key in sorted(crossings):
