@@ -149,7 +149,7 @@
      for (int k = 0; k < f.counts[tile]; k++) state = crc_fold(state, f.entry(tile, k));
      return state;
    endfunction
-@@ -3102,9 +3138,121 @@
+@@ -3174,9 +3210,121 @@
      queue_one_tile(60, 1'b1);
      queue_random_frame(60);
      wait_done();
@@ -271,7 +271,7 @@
    // Retry that passes, blank and log, log clear and log overflow
    task automatic run_corrupt();
      power_on();
-@@ -3139,9 +3287,46 @@
+@@ -3211,9 +3359,46 @@
      expect_register(REG_CTRL, 8'h01, "CTRL after LOG_CLEAR");
      wait_done();
      if (log_expected.size() != 9) fail("bench: the log overflow case did not produce nine events");
@@ -318,7 +318,7 @@
    // A tile blanked in the partial first bank of a split frame stays blanked
    task automatic run_split_blank();
      int near_full_record;
-@@ -3214,7 +3399,7 @@
+@@ -3286,7 +3471,7 @@
      enable_binning();
  
      // Take the two-tile workload without its lead-in frame

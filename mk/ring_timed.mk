@@ -9,11 +9,18 @@ RING_TIMED_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 # Ring node of the last commit that takes the request toggle straight into ring-reset registers
 RING_TIMED_OLD := tests/cases/ring_node_927be87/tbin_ring.v
 
+# Ring node of the last commit whose registered launch only the ring reset clears
+RING_TIMED_LAUNCH := tests/cases/ring_node_07a4085/tbin_ring.v
+
 .PHONY: ring-timed ring-timed-selftest
 
 # Synthesize the ring node into generic gates, simulate it with a delay on
 # every gate, and sweep the core reset over the last nanosecond before the
-# edge that launches a write and before the edge after it
+# edge that launches a write and before the edge after it. Then sweep resets
+# from 5 ns to three ring cycles wide, falling anywhere from the write's
+# first byte to its answer, with the request toggle at 0 and at 1, and check
+# that an error answer leaves the write without effect and a normal answer
+# follows a write that took effect.
 ring-timed:
 	@mkdir -p $(RING_TIMED_BUILD)
 	@rm -f $(RING_TIMED_BUILD)/ring_gates.v $(RING_TIMED_BUILD)/ring_timed.vvp $(RING_TIMED_BUILD)/sweep.log
@@ -33,12 +40,19 @@ ring-timed:
 	    grep '^ring-timed' $(RING_TIMED_BUILD)/sweep.log; \
 	    grep -q '^ring-timed: PASS' $(RING_TIMED_BUILD)/sweep.log
 
-# Show the bench failing on the ring node of the older commit, where a
-# reset just before the launching edge gives a normal response
+# Show the bench failing on the ring node of 927be87, where a reset just
+# before the launching edge gives a normal response, and on that of 07a4085,
+# where a short reset just after the last byte gives an error response for a
+# write that the core then makes
 ring-timed-selftest:
-	@mkdir -p $(RING_TIMED_BUILD)/old
+	@mkdir -p $(RING_TIMED_BUILD)/old $(RING_TIMED_BUILD)/launch
 	! $(MAKE) --no-print-directory ring-timed RING_TIMED_BUILD=$(RING_TIMED_BUILD)/old \
 	    RING_TIMED_RTL=$(RING_TIMED_OLD)
 	grep -q '^ring-timed: FAIL, [0-9]* of [0-9]* checks failed, [1-9][0-9]* writes answered without the error bit' \
 	    $(RING_TIMED_BUILD)/old/sweep.log
 	@echo "ring-timed-selftest: the bench fails on the ring node of 927be87"
+	! $(MAKE) --no-print-directory ring-timed RING_TIMED_BUILD=$(RING_TIMED_BUILD)/launch \
+	    RING_TIMED_RTL=$(RING_TIMED_LAUNCH)
+	grep -q '^ring-timed: FAIL, .*, [1-9][0-9]* errors answered for writes that took effect' \
+	    $(RING_TIMED_BUILD)/launch/sweep.log
+	@echo "ring-timed-selftest: the bench fails on the ring node of 07a4085"

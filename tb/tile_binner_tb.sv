@@ -2685,6 +2685,77 @@ module tile_binner_tb;
     expect_register(REG_CTRL, 8'h01, "CTRL after writes of 0x00 that met a response");
   endtask
 
+  // Write 0x01 to CTRL with BIN_EN at 0 and a core reset two core cycles wide that falls offset ns
+  // after the ring edge that samples the write's last byte. The answer must match the effect: an
+  // error with CTRL still 0x00 and no bank cleared, or a normal response with CTRL at 0x01.
+  task automatic ctrl_write_against_reset(real offset, bit toggle, output bit error);
+    logic [7:0] data, ctrl, status;
+    bit aborted;
+    int epoch;
+    string what;
+    what = $sformatf("CTRL write with the request toggle at %0d and a core reset %0.1f ns after its last byte", toggle, offset);
+
+    // Bring the request toggle to 1 with one access since the last core reset
+    if (toggle) reg_read(REG_PARAMS, data);
+
+    ring_lock_take();
+    epoch = ring_epoch;
+    request_pending = 1'b1;
+    response_valid = 1'b0;
+    fork
+      ring_send({2'b01, 1'b0, NODE_ID}, REG_CTRL, 8'h01);
+      begin
+        repeat (3) @(negedge ring_clk);
+        @(posedge ring_clk);
+        #(offset) rst_n = 1'b0;
+        #(2.0 * period_ns) rst_n = 1'b1;
+      end
+    join
+
+    // The core can take the write only after the reset, so the first clear can start no sooner
+    bin_en_requested = 1'b1;
+    bin_en_request_cycle = cycle;
+    ring_wait_response(1'b1, REG_CTRL, 8'h01, epoch, data, error, aborted);
+    if (error || aborted) bin_en_requested = 1'b0;
+    ring_lock = 1'b0;
+    if (aborted) fail($sformatf("bench: %s aborted", what));
+
+    // Read back once the ring side has seen the end of the reset
+    repeat (6) @(posedge ring_clk);
+    reg_read(REG_CTRL, ctrl);
+    reg_read(REG_STATUS, status);
+    if (error && (ctrl !== 8'h00 || status !== 8'h00))
+      fail($sformatf("%s answered with an error, yet CTRL reads %h and STATUS %h", what, ctrl, status));
+    else if (!error && ctrl !== 8'h01)
+      fail($sformatf("%s answered normally, yet CTRL reads %h", what, ctrl));
+
+    // Return BIN_EN to 0 and the banks to IDLE after a write that took effect
+    if (!error) core_reset(2);
+  endtask
+
+  // Sweep the core reset over the ring cycle after a CTRL write's last byte, with the request
+  // toggle at 0 and at 1 before the write
+  task automatic ctrl_write_reset_sweep();
+    real offsets[$];
+    bit error;
+    int errors, normals;
+    offsets.push_back(0.3);
+    for (int step = 1; step < 20; step++) offsets.push_back(2.5 * step);
+    offsets.push_back(49.7);
+    repeat (4) @(posedge ring_clk);
+    for (int toggle = 0; toggle < 2; toggle++) begin
+      errors = 0;
+      normals = 0;
+      foreach (offsets[i]) begin
+        ctrl_write_against_reset(offsets[i], toggle, error);
+        if (error) errors++;
+        else normals++;
+      end
+      note($sformatf("CTRL writes with a core reset %0.1f to %0.1f ns after the last byte, request toggle %0d: %0d answered with an error, %0d normally",
+                     offsets[0], offsets[offsets.size() - 1], toggle, errors, normals));
+    end
+  endtask
+
   // Ring reset alone in mid-traffic
   task automatic run_ring_reset();
     int latency;
@@ -2693,6 +2764,7 @@ module tile_binner_tb;
     bit error, aborted;
     int epoch;
     power_on();
+    ctrl_write_reset_sweep();
     ring_background = 1'b1;
     reg_write32(REG_SEED, 32'hC0FF_EE11);
     reg_write32(REG_LIST_BASE1, 32'h0040_0000);
