@@ -359,12 +359,20 @@ Each clock domain has its own reset, asserted asynchronously and released throug
 synchronizer (``tbin_reset_sync``) in that domain. In ``scan_mode`` the synchronizer output follows
 the reset pin. While a domain is in reset, none of its ports accepts a transfer.
 
-The core reset also clears the ring node's request toggle, a register on the ring clock. The ring side
-reads the toggle back through ``tbin_sync``, and the only register of the ring reset that feeds it is
-the registered launch, so either reset can withhold an access or its answer but never cause one. ``make
-reset-crossings`` lists every register that one reset clears and that feeds a register of the other
-reset on the same clock, and fails on one that ``scripts/reset_crossings_allowed.txt`` does not give
-with its reason.
+The core reset also clears two registers of the ring node on the ring clock: the request toggle and
+the registered launch that toggles it. The ring reset clears the registered launch too. A launch taken
+while the ring side still sees the core reset is therefore dropped, and the access, which the ring
+side answers with an error, has no effect. The ring side reads the toggle back through ``tbin_sync``,
+and the registered launch is the only register of the ring reset that feeds it, so either reset can
+withhold an access or its answer but never cause one. The core reset's clear of the registered launch
+is released on the ring clock's launching edge itself, so its removal check at ``u_ring.launch_pulse``
+is what keeps a reset that ends within that ring cycle from toggling the request.
+
+``make reset-crossings`` traces the asynchronous reset of every register to the reset pins that
+assert it, through reset synchronizers and through an AND of active-low resets, and fails on any other
+logic in a reset net. A register that both resets clear belongs to both. The check lists every
+register that carries a reset into a register on the same clock that this reset does not clear, and
+fails on one that ``scripts/reset_crossings_allowed.txt`` does not give with its reason.
 
 Core reset alone
 ----------------
@@ -804,6 +812,21 @@ XOR2 of its other inputs and a 2-input gate that takes the path's input last. A 
 or gate clock pins are over 0.20 ns of slew at ss, about 125 ps at tt, takes the next larger clock
 buffer that brings them under that. Only the first round moves spare flops.
 
+The first round also brings late leaves of the core tree back towards the mean, since the routed
+repair passes time their leaf moves on Steiner estimates. In ``rel10`` the passes hung the checker's
+leaves from a trunk net 1,000 um away and then put a delay buffer after the hung buffer, and the
+routes put those registers up to 0.58 ns late at ss. A leaf more than 0.40 ns late at ss loses the
+delay buffers that the passes put ahead of it. A leaf still late has its branch moved to an earlier
+net of the ungated tree within 150 um: the clock gate above it, or the buffer that feeds that gate
+alone, or the highest buffer that drives an ungated leaf alone. Each change is chosen on the
+extraction before any edit, from the arrival at the delay buffer's input or at the new net's load
+nearest the moved pin, because an edit that is tried and undone loses the parasitics of the nets it
+touched. A change is made only where the registers that it shifts come nearer the mean, aiming at
+0.15 ns late, and where setup into them at ss and hold out of them at ff, less the shift, keep at least
+0.05 ns or the worst slack before. Registers clocked earlier move the register mean, and every macro
+clock pin then comes that much later against it, so the changes are made from the largest gain down
+while the mean's predicted shift leaves the macro pins 0.02 ns of their late room at ss and at ff.
+
 Macro clock tolerances
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1138,7 +1161,9 @@ and checks that it draws exactly the binned list of every tile that passes.
    * - ``+test=core_reset``
      - Core reset alone in mid-frame with writes and a burst in flight
    * - ``+test=ring_reset``
-     - Ring reset alone in mid-packet and mid-access
+     - ``CTRL`` writes met by a core reset two core cycles wide that falls 0.3 to 49.7 ns after the
+       edge that samples the last byte, with the request toggle at 0 and at 1, each answer checked
+       against ``CTRL`` and ``STATUS`` read back; then ring reset alone in mid-packet and mid-access
    * - ``+test=first_cycle``
      - An access in the first cycle after each reset
    * - ``+test=config``

@@ -11,8 +11,9 @@
 # same build left one spare flop, spare_x1_y17_dff, 0.502 ns after the
 # register mean at ss, where the own clock check allows 0.5 ns; the
 # top-left leaves of the tree are its latest. This stage times the
-# extraction of the stage before, sizes and swaps on paths near a setup
-# miss, sizes clock buffers over their slew, splits each long net that is
+# extraction of the stage before, brings late register leaves back
+# towards the mean, sizes and swaps on paths near a setup miss, sizes
+# clock buffers over their slew, splits each long net that is
 # over its slew or capacitance limit with a buffer, moves each spare flop
 # at the clock window's late edge to a nearby leaf where that brings it
 # nearer the mean, legalizes the new cells alone and routes the changed
@@ -21,7 +22,8 @@
 #
 # It runs twice: as 8_eco3 on the second pass's extraction, and as 8_eco4
 # on the extraction of 8_eco3, since a swap is timed without the wires
-# of its nets. The second round swaps no input and moves no spare flop.
+# of its nets. The second round swaps no input and moves no leaf, branch
+# or spare flop.
 source [file join [file dirname [info script]] backend_common.tcl]
 source $flow_dir/routed_repair.tcl
 source $flow_dir/macro_clock.tcl
@@ -40,6 +42,453 @@ dict for {name value} [dict merge [corner_slack] [electrical_figures]] {
 }
 set places [instance_places]
 
+# Worst setup slack at ss and hold slack at ff
+proc slack_pair {} {
+    set figures [corner_slack]
+    list [dict get $figures setup_wns_slow_ns] [dict get $figures hold_wns_fast_ns]
+}
+
+# Bring late register leaves back towards the mean at ss, on the
+# extraction, in the first round. The routed leaf step times its raises on
+# Steiner estimates: on rel10's A0 it hung the checker's leaves 339 to 343
+# from a trunk net 1,000 um away and then added a clkbuf_2 after the hung
+# buffer, which the estimate wanted, and the routes put those registers
+# +0.42 to +0.58 ns late (own clock check, 17 registers over 0.5 ns). On
+# b0_rel10b the latest registers sat behind clock gate copies fed by a
+# slow leaf net, up to +0.70 ns. A leaf more than 0.40 ns late loses the
+# delay buffers that the routed leaf step put ahead of it. A leaf still
+# late has its branch moved to an earlier net of the ungated tree within
+# 150 um: the clock gate above it, or the buffer that feeds that gate
+# alone, or for an ungated leaf the highest buffer that drives its branch
+# alone. The new arrival is read off the extraction before the change: at
+# the delay buffer's input for a bypass, and at the new net's load nearest
+# the moved pin for a move, since a trial edit loses the touched nets'
+# parasitics and times the rest of the stage on wires too short (a first
+# form that tried each edit and undid it then read leaves that it had left
+# at +0.43 ns as +0.16 ns).
+# A change is made only where the registers that it shifts come nearer the
+# mean, aiming at 0.15 ns late, and where setup into them at ss and hold
+# out of them at ff, less the shift, keep at least the lesser of the worst
+# slack and 0.05 ns. Registers clocked earlier move the register mean, and
+# every macro clock pin comes that much later against it, so changes are
+# made from the largest gain down only while the mean's shift leaves the
+# macro pins 0.02 ns of their late room: b0_rel10b's fold read pin
+# u_sig_a0 clk1 had 0.005 ns left on its falling edge, and a trial that
+# also split the five slowest gate-feeding nets moved the mean 0.032 ns
+# and failed it.
+set late_leaf_limit 0.40e-9
+set branch_aim 0.15e-9
+set branch_reach_um 150.0
+set branch_tries 12
+proc clock_gate_inst {inst} {
+    regexp {__s?dlclkp_\d+$} [master_of $inst]
+}
+proc clock_buffer_inst {inst} {
+    regexp {__clkbuf_\d+$} [master_of $inst]
+}
+
+# Register clock pins below a cell of the tree
+proc sinks_below {inst} {
+    set pins {}
+    set pending [list $inst]
+    while {[llength $pending] > 0} {
+        set cell [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach pin {X GCLK} {
+            set output [$cell findITerm $pin]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [loads_of [$output getNet]] {
+                set load [$iterm getInst]
+                if {[clock_buffer_inst $load] || [clock_gate_inst $load]} {
+                    lappend pending $load
+                } elseif {![[$load getMaster] isBlock] && [[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
+                    lappend pins [get_pins [iterm_name $iterm]]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Earliest and latest offset from the mean of a set of clock pins at ss
+proc pin_offsets {pins mean} {
+    set early 1.0
+    set late -1.0
+    foreach pin $pins {
+        set time [scene_clock_arrival $pin $::macro_clock_name slow]
+        if {$time eq ""} {
+            continue
+        }
+        set early [expr {min($early, $time - $mean)}]
+        set late [expr {max($late, $time - $mean)}]
+    }
+    list $early $late
+}
+proc offset_cost {offsets} {
+    lassign $offsets early late
+    expr {max($late - $::branch_aim, -$early)}
+}
+
+# Nets of the ungated core tree that may take a branch, with their
+# drivers' places and arrivals: driven by a clock buffer of drive 8 or
+# more, with no macro on them
+proc ungated_taps {} {
+    set taps {}
+    set pending [list [[$::block findBTerm clk] getNet]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set macro 0
+        foreach iterm [loads_of $net] {
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} {
+                set macro 1
+            } elseif {[clock_buffer_inst $load]} {
+                set output [[$load findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+        set driver [driver_of $net]
+        if {$macro || $driver eq "" || ![regexp {__clkbuf_(8|16)$} [master_of [$driver getInst]]]} {
+            continue
+        }
+        set time [scene_clock_arrival [get_pins [iterm_name $driver]] $::macro_clock_name slow]
+        if {$time ne ""} {
+            lappend taps [list $net [lrange [$driver getAvgXY] 1 2] $time]
+        }
+    }
+    return $taps
+}
+
+# The cell whose clock input moves for a leaf: the gate above the leaf,
+# if any, and then up through buffers that drive the branch alone
+proc branch_head {buffer} {
+    set head $buffer
+    set cell $buffer
+    while {1} {
+        set driver [driver_of [[clock_input $cell] getNet]]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        if {[clock_gate_inst $cell]} {
+            set head $cell
+            break
+        }
+        if {![clock_buffer_inst $cell]} {
+            break
+        }
+    }
+    while {1} {
+        set net [[clock_input $head] getNet]
+        set others [lmap iterm [loads_of $net] {
+            if {[string match *diode* [master_of [$iterm getInst]]] || [$iterm getInst] eq $head} {continue}
+            set iterm
+        }]
+        set driver [driver_of $net]
+        if {[llength $others] > 0 || $driver eq "" || ![clock_buffer_inst [$driver getInst]]} {
+            break
+        }
+        set head [$driver getInst]
+    }
+    return $head
+}
+proc nets_below {inst} {
+    set nets [dict create]
+    set pending [list $inst]
+    while {[llength $pending] > 0} {
+        set cell [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach pin {X GCLK} {
+            set output [$cell findITerm $pin]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            dict set nets [[$output getNet] getName] 1
+            foreach iterm [loads_of [$output getNet]] {
+                if {[clock_buffer_inst [$iterm getInst]] || [clock_gate_inst [$iterm getInst]]} {
+                    lappend pending [$iterm getInst]
+                }
+            }
+        }
+    }
+    return $nets
+}
+proc leaf_delay_ahead {buffer} {
+    set feed [[clock_input $buffer] getNet]
+    set driver [driver_of $feed]
+    if {$driver eq "" || [llength [loads_of $feed]] != 1 ||
+            ![regexp {_leaf\d+(_raised)?_\d+$} [[$driver getInst] getName]]} {
+        return ""
+    }
+    return [$driver getInst]
+}
+# Take away the buffers that drove a moved spare alone, up the chain of
+# nets left without a load, as the routed leaf step's buffers for a far
+# spare do (rel8: the near buffers of leaves 369 and 379)
+proc prune_clock_chain {net} {
+    while {[llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {__clkbuf_\d+$} [master_of [$driver getInst]]]} {
+            return
+        }
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+proc slack_value {value} {
+    expr {[string is double -strict $value] ? $value : 1e9}
+}
+
+# Worst setup slack into and hold slack out of the registers of some
+# clock pins
+proc register_slacks {pins} {
+    set setup 1e9
+    set hold 1e9
+    foreach pin $pins {
+        foreach data [get_pins -of_objects [$pin instance]] {
+            set direction [get_property $data direction]
+            if {$direction eq "input" && [get_property $data lib_pin_name] ni {CLK CLK_N GATE GATE_N}} {
+                set setup [expr {min($setup, [slack_value [get_property $data slack_max]])}]
+            } elseif {$direction eq "output"} {
+                set hold [expr {min($hold, [slack_value [get_property $data slack_min]])}]
+            }
+        }
+    }
+    list $setup $hold
+}
+
+# A change that moves some registers' clock earlier by a shift at each
+# scene, judged on the extraction: the offsets it would give, or nothing
+# where it would bring them no nearer the mean or take setup or hold
+# below the bar
+proc judge_shift {pins offsets slow_shift fast_shift} {
+    lassign $offsets early late
+    set after [list [expr {$early - $slow_shift}] [expr {$late - $slow_shift}]]
+    if {[offset_cost $after] >= [offset_cost $offsets] - 0.02e-9} {
+        return ""
+    }
+    lassign [register_slacks $pins] setup hold
+    if {$setup - $slow_shift * 1e9 < min($::setup_wns, 0.05) || $hold - $fast_shift * 1e9 < min($::hold_wns, 0.05)} {
+        return ""
+    }
+    return $after
+}
+proc arrival_pair {pin} {
+    list [scene_clock_arrival $pin $::macro_clock_name slow] [scene_clock_arrival $pin $::macro_clock_name fast]
+}
+
+# Least room that the macro clock pins have left under their late
+# tolerance and falling-edge limit at a scene, as the own clock check
+# measures it. A change that clocks registers earlier moves their mean
+# earlier, and every macro pin comes that much later against it.
+proc falling_arrival {pin scene} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator fall max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\d+ (\S+) \S+ (\S+) v \(clock prop\)} [$path tag] -> name clock_name] ||
+                $name ne $scene || $clock_name ne $::macro_clock_name} {
+            continue
+        }
+        set time [expr {[$path arrival] - [[sta::find_clock $clock_name] time fall]}]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+proc macro_late_room {means scene} {
+    set room 1.0
+    foreach iterm [macro_clock_iterms] {
+        lassign [macro_clock_row $iterm $scene] offset early late fall
+        set pin [get_pins [iterm_name $iterm]]
+        set rise [scene_clock_arrival $pin $::macro_clock_name $scene]
+        set falling [falling_arrival $pin $scene]
+        if {$rise eq "" || $falling eq ""} {
+            error "eco3: no clock arrival at [iterm_name $iterm] at $scene"
+        }
+        set mean [dict get $means $scene]
+        set room [expr {min($room, $late - ($rise - $mean + $offset), $fall - ($falling - $mean + $offset))}]
+    }
+    return $room
+}
+
+set bypassed 0
+set moved_branches 0
+if {$first_round} {
+    sta::worst_slack_cmd max
+    set means [register_clock_means $macro_clock_name]
+    set mean [dict get $means slow]
+    lassign [slack_pair] setup_wns hold_wns
+    set taps [ungated_taps]
+    set registers [expr {[llength [all_registers -clock_pins]] - [llength [macro_clock_iterms]]}]
+    set rooms [dict create]
+    foreach scene {slow fast} {
+        dict set rooms $scene [macro_late_room $means $scene]
+    }
+    puts [format "eco3: macro clock pins' late room %.3f ns at ss, %.3f ns at ff" \
+        [expr {[dict get $rooms slow] * 1e9}] [expr {[dict get $rooms fast] * 1e9}]]
+
+    # Choose every change on the untouched extraction first: bypass or
+    # move, the cell, the net, the registers shifted, their offsets before
+    # and after, and the shift at each scene
+    set changes {}
+    set heads_done {}
+    foreach leaf [register_leaves] {
+        lassign $leaf buffer iterms
+        set pins [lmap iterm $iterms {get_pins [iterm_name $iterm]}]
+        set offsets [pin_offsets $pins $mean]
+        if {[lindex $offsets 1] <= $late_leaf_limit} {
+            continue
+        }
+
+        # The routed leaf step's delay buffer ahead of the leaf
+        set delay [leaf_delay_ahead $buffer]
+        if {$delay ne ""} {
+            lassign [arrival_pair [get_pins [iterm_name [clock_input $buffer]]]] slow_now fast_now
+            lassign [arrival_pair [get_pins [iterm_name [$delay findITerm A]]]] slow_then fast_then
+            set shifts [list [expr {$slow_now - $slow_then}] [expr {$fast_now - $fast_then}]]
+            set after [judge_shift $pins $offsets {*}$shifts]
+            if {$after ne ""} {
+                lappend changes [list bypass $buffer $delay [llength $pins] $offsets $after {*}$shifts]
+                continue
+            }
+        }
+
+        # The branch on an earlier net nearby
+        set head [branch_head $buffer]
+        if {[$head getName] in $heads_done} {
+            continue
+        }
+        lappend heads_done [$head getName]
+        set input [clock_input $head]
+        set home [$input getNet]
+        lassign [arrival_pair [get_pins [iterm_name $input]]] slow_now fast_now
+        set shifted [sinks_below $head]
+        set offsets [pin_offsets $shifted $mean]
+        set below [nets_below $head]
+        set place [lrange [$input getAvgXY] 1 2]
+        set best ""
+        set best_cost [offset_cost $offsets]
+        foreach tap $taps {
+            lassign $tap net where time
+            if {$net eq $home || [dict exists $below [$net getName]] || $time >= $slow_now ||
+                    [distance_um $where $place] > $branch_reach_um} {
+                continue
+            }
+            set nearest ""
+            foreach iterm [loads_of $net] {
+                set distance [distance_um [lrange [$iterm getAvgXY] 1 2] $place]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $iterm]
+                }
+            }
+            if {$nearest eq ""} {
+                continue
+            }
+            lassign [arrival_pair [get_pins [iterm_name [lindex $nearest 1]]]] slow_then fast_then
+            if {$slow_then eq "" || $fast_then eq ""} {
+                continue
+            }
+            set shifts [list [expr {$slow_now - $slow_then}] [expr {$fast_now - $fast_then}]]
+            set after [judge_shift $shifted $offsets {*}$shifts]
+            if {$after ne "" && [offset_cost $after] < $best_cost} {
+                set best [list $net $after {*}$shifts]
+                set best_cost [offset_cost $after]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco3: %s left at %+.3f ns late at most, no earlier net within %.0f um brings its\
+                registers nearer" [$head getName] [expr {[lindex $offsets 1] * 1e9}] $branch_reach_um]
+            continue
+        }
+        lassign $best net after slow_shift fast_shift
+        lappend changes [list move $head $net [llength $shifted] $offsets $after $slow_shift $fast_shift]
+    }
+
+    # Make them, the largest gain first, while the register mean's shift
+    # leaves the macro pins 0.02 ns of their room
+    set changes [lsort -decreasing -command {apply {{a b} {
+        set gain_a [expr {[offset_cost [lindex $a 4]] - [offset_cost [lindex $a 5]]}]
+        set gain_b [expr {[offset_cost [lindex $b 4]] - [offset_cost [lindex $b 5]]}]
+        expr {$gain_a < $gain_b ? -1 : $gain_a > $gain_b ? 1 : 0}
+    }}} $changes]
+    set mean_shift [dict create slow 0.0 fast 0.0]
+    set kept {}
+    foreach change $changes {
+        lassign $change kind cell target count offsets after slow_shift fast_shift
+        set trial [dict create slow [expr {[dict get $mean_shift slow] + $slow_shift * $count / $registers}] \
+            fast [expr {[dict get $mean_shift fast] + $fast_shift * $count / $registers}]]
+        if {[dict get $trial slow] > [dict get $rooms slow] - 0.02e-9 ||
+                [dict get $trial fast] > [dict get $rooms fast] - 0.02e-9} {
+            puts [format "eco3: %s left at %+.3f ns late at most, the macro pins have no room for its shift" \
+                [$cell getName] [expr {[lindex $offsets 1] * 1e9}]]
+            continue
+        }
+        set mean_shift $trial
+        lappend kept $change
+    }
+    puts [format "eco3: register mean %.3f ns earlier at ss, %.3f ns at ff, on the estimate" \
+        [expr {[dict get $mean_shift slow] * 1e9}] [expr {[dict get $mean_shift fast] * 1e9}]]
+    dict set figures mean_shift_slow_ns [format %.3f [expr {[dict get $mean_shift slow] * 1e9}]]
+
+    foreach change $kept {
+        lassign $change kind cell target count offsets after
+        if {$kind eq "move"} {
+            continue
+        }
+        set buffer $cell
+        set delay $target
+        set input [clock_input $buffer]
+        set feed [$input getNet]
+        reconnect_input $input [[$delay findITerm A] getNet]
+        puts [format "eco3: %s bypassed for %s, %+.3f..%+.3f to %+.3f..%+.3f ns of the mean" [$delay getName] \
+            [$buffer getName] {*}[lmap value [concat $offsets $after] {expr {$value * 1e9}}]]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $feed
+        incr bypassed
+    }
+    foreach change $kept {
+        lassign $change kind head net count offsets after
+        if {$kind ne "move"} {
+            continue
+        }
+        set input [clock_input $head]
+        set home [$input getNet]
+        reconnect_input $input $net
+        puts [format "eco3: %s (%d registers) from %s to %s, %+.3f..%+.3f to %+.3f..%+.3f ns of the mean" \
+            [$head getName] $count [$home getName] [$net getName] \
+            {*}[lmap value [concat $offsets $after] {expr {$value * 1e9}}]]
+        if {[llength [loads_of $home]] == 0} {
+            prune_clock_chain $home
+        }
+        incr moved_branches
+    }
+    check_clock_loads
+}
+dict set figures bypassed_leaf_delays $bypassed
+dict set figures moved_branches $moved_branches
+
+mark "late leaves"
+
 # Time the extraction of the stage before and size up cells of paths
 # within 0.05 ns of missing setup at ss, which covers the moves of the sized
 # cells and the new routes of their nets. Each data cell of the worst
@@ -49,10 +498,6 @@ set places [instance_places]
 # before and 0.05 ns. An endpoint that no change helps is left. The routed
 # repairs size on Steiner estimates, which on b0_rel10 put the fold read
 # net of u_fold_b/place4595 (buf_12, 228 fF) 0.3 ns early.
-proc slack_pair {} {
-    set figures [corner_slack]
-    list [dict get $figures setup_wns_slow_ns] [dict get $figures hold_wns_fast_ns]
-}
 set size_limit 40
 set size_margin 0.05
 proc larger_masters {inst} {
@@ -97,6 +542,7 @@ proc path_cells {path} {
     }
     return $cells
 }
+
 set resized {}
 set exhausted {}
 lassign [slack_pair] setup_wns hold_wns
@@ -231,7 +677,6 @@ while {$first_round && $setup_wns < 0} {
 dict set figures swapped_inputs $swapped
 
 mark "inputs swapped"
-
 
 # Give a clock buffer whose register or gate clock pins' slew at ss is
 # over 0.20 ns the next larger clock buffer that brings them under it.
@@ -509,26 +954,6 @@ proc leaf_nets {} {
 }
 set leaves [leaf_nets]
 
-# Take away the buffers that drove a moved spare alone, up the chain of
-# nets left without a load, as the routed leaf step's buffers for a far
-# spare do (rel8: the near buffers of leaves 369 and 379)
-proc prune_clock_chain {net} {
-    while {[llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0} {
-        set driver [driver_of $net]
-        if {$driver eq "" || ![regexp {__clkbuf_\d+$} [master_of [$driver getInst]]]} {
-            return
-        }
-        set inst [$driver getInst]
-        set above [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net $above
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
 # Half-perimeter of the box of a net's pins and one more point
 proc pin_span {net x y} {
     set xs [list $x]
