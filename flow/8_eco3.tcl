@@ -75,7 +75,11 @@ proc slack_pair {} {
 # macro pins 0.02 ns of their late room: b0_rel10b's fold read pin
 # u_sig_a0 clk1 had 0.005 ns left on its falling edge, and a trial that
 # also split the five slowest gate-feeding nets moved the mean 0.032 ns
-# and failed it.
+# and failed it. A net takes at most one moved branch, and hold into the
+# registers below it must keep 0.02 ns over the bar, since the branch adds
+# a load to it: in b0_rel11's first pass seven gates moved onto
+# delaynet_32_core_clk (20 to 27 loads), the registers below it came
+# later, and scan paths into them missed hold at ff by 0.027 ns.
 set late_leaf_limit 0.40e-9
 set branch_aim 0.15e-9
 set branch_reach_um 150.0
@@ -256,22 +260,24 @@ proc slack_value {value} {
     expr {[string is double -strict $value] ? $value : 1e9}
 }
 
-# Worst setup slack into and hold slack out of the registers of some
-# clock pins
+# Worst setup slack into, hold slack out of and hold slack into the
+# registers of some clock pins
 proc register_slacks {pins} {
     set setup 1e9
     set hold 1e9
+    set hold_in 1e9
     foreach pin $pins {
         foreach data [get_pins -of_objects [$pin instance]] {
             set direction [get_property $data direction]
             if {$direction eq "input" && [get_property $data lib_pin_name] ni {CLK CLK_N GATE GATE_N}} {
                 set setup [expr {min($setup, [slack_value [get_property $data slack_max]])}]
+                set hold_in [expr {min($hold_in, [slack_value [get_property $data slack_min]])}]
             } elseif {$direction eq "output"} {
                 set hold [expr {min($hold, [slack_value [get_property $data slack_min]])}]
             }
         }
     }
-    list $setup $hold
+    list $setup $hold $hold_in
 }
 
 # A change that moves some registers' clock earlier by a shift at each
@@ -352,6 +358,7 @@ if {$first_round} {
     # and after, and the shift at each scene
     set changes {}
     set heads_done {}
+    set targets {}
     foreach leaf [register_leaves] {
         lassign $leaf buffer iterms
         set pins [lmap iterm $iterms {get_pins [iterm_name $iterm]}]
@@ -386,8 +393,7 @@ if {$first_round} {
         set offsets [pin_offsets $shifted $mean]
         set below [nets_below $head]
         set place [lrange [$input getAvgXY] 1 2]
-        set best ""
-        set best_cost [offset_cost $offsets]
+        set options {}
         foreach tap $taps {
             lassign $tap net where time
             if {$net eq $home || [dict exists $below [$net getName]] || $time >= $slow_now ||
@@ -410,9 +416,21 @@ if {$first_round} {
             }
             set shifts [list [expr {$slow_now - $slow_then}] [expr {$fast_now - $fast_then}]]
             set after [judge_shift $shifted $offsets {*}$shifts]
-            if {$after ne "" && [offset_cost $after] < $best_cost} {
-                set best [list $net $after {*}$shifts]
-                set best_cost [offset_cost $after]
+            if {$after ne ""} {
+                lappend options [list [offset_cost $after] $net $after {*}$shifts]
+            }
+        }
+        set best ""
+        foreach option [lsort -real -index 0 $options] {
+            lassign $option cost net after slow_shift fast_shift
+            if {[$net getName] in $targets} {
+                continue
+            }
+            lassign [register_slacks [sinks_below [[driver_of $net] getInst]]] setup hold hold_in
+            if {$hold_in >= min($hold_wns, 0.05) + 0.02} {
+                set best [list $net $after $slow_shift $fast_shift]
+                lappend targets [$net getName]
+                break
             }
         }
         if {$best eq ""} {
