@@ -825,7 +825,11 @@ touched. A change is made only where the registers that it shifts come nearer th
 0.15 ns late, and where setup into them at ss and hold out of them at ff, less the shift, keep at least
 0.05 ns or the worst slack before. Registers clocked earlier move the register mean, and every macro
 clock pin then comes that much later against it, so the changes are made from the largest gain down
-while the mean's predicted shift leaves the macro pins 0.02 ns of their late room at ss and at ff.
+while the mean's predicted shift leaves the macro pins 0.02 ns of their late room at ss and at ff. A
+net takes at most one moved branch, and only where hold into the registers below it keeps 0.02 ns
+over that bar, since the branch adds a load to the net. In a first pass of ``rel11`` seven clock gates
+of B0 moved onto one net, the registers already on it came later, and scan paths into them missed
+hold at ff by 0.027 ns.
 
 Macro clock tolerances
 ~~~~~~~~~~~~~~~~~~~~~~
