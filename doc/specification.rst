@@ -829,7 +829,9 @@ while the mean's predicted shift leaves the macro pins 0.02 ns of their late roo
 net takes at most one moved branch, and only where hold into the registers below it keeps 0.02 ns
 over that bar, since the branch adds a load to the net. In a first pass of ``rel11`` seven clock gates
 of B0 moved onto one net, the registers already on it came later, and scan paths into them missed
-hold at ff by 0.027 ns.
+hold at ff by 0.027 ns. Since the moves are judged before any edit, each round then buffers every
+data pin within 0.03 ns of a hold miss at ff, with up to three buf_1 beside the pin, where its setup
+slack at ss stays over 1.0 ns.
 
 Macro clock tolerances
 ~~~~~~~~~~~~~~~~~~~~~~

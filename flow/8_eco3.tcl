@@ -842,6 +842,54 @@ est::set_parasitics_src placement
 
 mark "parasitics"
 
+# Buffer the data pins that have come within 0.03 ns of a hold miss at ff,
+# one buf_1 at a time beside the pin, up to three, while the pin's setup
+# slack at ss stays over 1.0 ns. The clock moves above are judged on the
+# extraction before any edit: in b0_rel11 a gate moved 0.28 ns earlier at
+# ss took the scan paths out of its registers (Q to SCD of the next,
+# 0.20 ns of data delay) from over 0.15 ns of hold at ff to -0.013 ns on the
+# routes.
+set hold_floor 0.03
+set hold_buffers 0
+proc hold_endpoints {} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 \
+            -endpoint_path_count 1 -corner fast] {
+        if {[get_property $path slack] >= $::hold_floor} {
+            break
+        }
+        set pin [get_property $path endpoint]
+        if {[get_property $pin direction] eq "input" && [$pin instance] ne "NULL"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+foreach pin [hold_endpoints] {
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set before [slack_value [get_property $pin slack_min]]
+    for {set count 0} {$count < 3} {incr count} {
+        if {[slack_value [get_property $pin slack_min]] >= $hold_floor ||
+                [slack_value [get_property $pin slack_max]] < 1.0} {
+            break
+        }
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        set label [regsub -all {[^A-Za-z0-9_]+} $name _]_hold$count
+        set buffer [add_cell $label sky130_fd_sc_hd__buf_1 $x $y]
+        set feed [odb::dbNet_create $block ${label}_net]
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm X] connect $feed
+        reconnect_input $iterm $feed
+        incr hold_buffers
+    }
+    puts [format "eco3: %s hold at ff %.3f to %.3f ns with %d buffers" $name $before \
+        [slack_value [get_property $pin slack_min]] $count]
+}
+dict set figures hold_buffers $hold_buffers
+
+mark "hold buffers"
+
 # Nets with a pin over its slew or capacitance limit, from the checks'
 # report of violators. Every violator that the count gives must be read.
 proc violating_nets {} {
