@@ -177,8 +177,8 @@ and from its RTL work (B9).
        close with it.
      - Fixed in the specification and the functional SDC. With the allowance the fold loops missed
        by 0.573 ns after routing in ``signoff_r1``. They close in sign-off at ss in ``func`` on A0
-       (+0.294 ns, ``signoff_rel10b_a0``), A1 (+0.295 ns, ``signoff_a1_rel10b_final``) and B0
-       (+0.026 ns, ``signoff_b0_rel10b_final``)
+       (+0.175 ns, ``signoff_a0_rel11``), A1 (+0.176 ns, ``signoff_a1_rel11``) and B0 (+0.100 ns,
+       ``signoff_b0_rel11``)
    * - 6
      - The signature macros are clocked 1.0 ns ahead of the registers at ss and about 0.4 ns at ff, so
        every path out of them into the folds, the checker's near-end registers and the scan flops
@@ -386,7 +386,7 @@ and from its RTL work (B9).
      - Port budgets pass in sign-off's slack check on B0 (``signoff_b0_r1``). Sign-off counts 827
        registers at the ports, some of them beyond the one cell that synthesis looks through. In
        ``signoff_b0_r1`` one of those, gated, was 0.551 ns from the mean; in
-       ``signoff_b0_rel10b_final`` the 830 core port registers are within 0.287 ns at ss
+       ``signoff_b0_rel11`` the 831 core port registers are within 0.336 ns at ss
    * - B5
      - A bound of 110 mW was set before the workload's activity was counted.
      - medium

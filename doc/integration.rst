@@ -111,19 +111,19 @@ clock pin.
      - at tt
      - at ff
    * - ``clk``
-     - 4.308 ns
-     - 2.437 ns
-     - 1.618 ns
+     - 4.248 ns
+     - 2.409 ns
+     - 1.599 ns
    * - ``ring_clk``
-     - 4.369 ns
-     - 2.379 ns
-     - 1.556 ns
+     - 4.391 ns
+     - 2.390 ns
+     - 1.564 ns
 
-The figures come from the views of A0 in run ``rel10b`` (``views_rel10b``). A1's views of the same
-run give the same figures within 0.004 ns (``clk`` 4.304, 2.436 and 1.617 ns; ``ring_clk`` 4.368,
-2.378 and 1.555 ns). B0's tree runs through its clock gates and is later: ``clk`` 5.569, 3.120 and
-2.069 ns, ``ring_clk`` 5.421, 2.928 and 1.892 ns at ss, tt and ff (``views_b0_rel10b``), so a chip
-that takes B0 in place of A1 must drive its clock ports about 1.2 ns earlier at ss. They are the
+The figures come from the views of A0 in run ``rel11`` (``views_rel11``). A1's views of the same
+run give the same figures within 0.001 ns (``clk`` 4.247, 2.408 and 1.598 ns; ``ring_clk`` 4.390,
+2.390 and 1.564 ns). B0's tree runs through its clock gates and is later: ``clk`` 5.574, 3.116 and
+2.072 ns, ``ring_clk`` 4.985, 2.688 and 1.760 ns at ss, tt and ff (``views_b0_rel11``), so a chip
+that takes B0 in place of A1 must drive its clock ports about 1.3 ns earlier at ss. They are the
 mean arrival of
 each clock at its registers, from an ideal edge at the port with extracted parasitics, one corner a
 session. ``make views`` writes them to
@@ -330,8 +330,8 @@ Every clock gate passes the clock while ``scan_en`` is high, so scan shift clock
 macro as in A0. In the functional mode a gated register group or macro port gets no clock edge in
 the cycles when it neither loads nor is accessed, which is where B0's power goes down: 61.5 mW at
 its tree stage on the workload (estimate ``b0_cts``), against 139.0 mW for A0 at the same stage and
-148.6 mW at A0's sign-off. B0's bound is 100 mW on the same workload, with the static drop limit and
+147.8 mW at A0's sign-off (``signoff_a0_rel11``). B0's bound is 100 mW on the same workload, with the static drop limit and
 the 5 mW estimate for each macro unchanged.
 
-B0's views come from its own signed-off layout (``views_b0_rel10b``), and its insertion delays are
+B0's views come from its own signed-off layout (``views_b0_rel11``), and its insertion delays are
 given under *Clocks* above.

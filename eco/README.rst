@@ -107,8 +107,8 @@ block. The run record *Revision A1, synthesis, bench and mutants* shows this.
 
 The patch puts one XOR per bit at each of the three places. In the layout, synthesis has merged
 some of those places, so the ECO places its gates differently: none for fold A, 12 for the sweep of
-both folds and 18 for the checker. Change 2 therefore uses 30 gates, which is the specification's
-limit with nothing to spare.
+both folds and 18 for the checker. With the second gates below, change 2 used 30 gates on rel10's A0
+and 27 on rel11's, against the specification's limit of 30.
 
 The two folds' sweep counters (``u_fold_a.clear_tile`` and ``u_fold_b.clear_tile``) start together
 on ``clear_start`` and count alike, and ``clear_seed`` reaches the sweep selects of all four signature
@@ -119,8 +119,8 @@ proves this with the counters matched.
 
 An ``xor2_1`` drives about 40 fF at ss. Where a select of that net lies more than 60 um from the
 selects nearest the island, it gets a second XOR2 of its own, chosen with the wire that it drives
-counted four times. On rel10's A0 this is the case for bits 1, 2 and 4, whose fold A select buffer
-stands 110 to 140 um west of the island. With one gate for both selects, bit 2's output came to
+counted four times. On rel10's A0 this was the case for bits 1, 2 and 4, whose fold A select buffer
+stood 110 to 140 um west of the island. With one gate for both selects, bit 2's output came to
 1.85 ns of slew at ss against the limit of 1.49 ns.
 
 In the checker, synthesis merged the seed select with bank control's ``disp_bank ? seed_copy1 :

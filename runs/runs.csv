@@ -172,3 +172,25 @@ ci_ef54,ef54db9 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; m
 views_b0_rel10b,ab37256,make views-b0 on b0_rel10b (8 threads),,,,,,,,"GDS, LEF, netlists, SPEF and Liberty at ss/tt/ff, SDC of both modes; insertion clk 5.569/3.120/2.069 ns, ring_clk 5.421/2.928/1.892 ns at ss/tt/ff"
 b0_rel10b_again,b1bb91f,B0 8_eco3 and 8_eco4 again at head (6 threads),0.026,,0.081 (ff),,,,,"stamps changed by edcef0d (comments); 8_eco3.odb and 8_eco4.odb identical byte for byte to b0_rel10b, so 9_finish did not run"
 ci_c968,c968400 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; machine otherwise idle),,,,,,,,"passed in 987 s; the commit after it changes only README.rst and runs/runs.csv"
+eco3_trial_rel10,b609f8f (edits of flow/8_eco3.tcl),late-leaf step on rel10's A0 8_eco2 databases: round 1 routed and extracted in an ad hoc folder (4 threads),0.299,,0.077 (ff),,,,,"6 leaf delay buffers taken out; own clock check passes at ss, farthest +0.391 ns (rel10 +0.580)"
+eco3_trial_b0_rel10b,b609f8f (edits of flow/8_eco3.tcl),late-leaf step with net splits on b0_rel10b's 8_eco2 databases (ad hoc folder; 4 threads),,,,,,,,"11 moves and 5 clock nets split; farthest +0.592 ns but register mean 0.032 ns earlier and u_sig_a0 clk1 falling edge +0.011 against -0.020 ns; the split was left out of the flow"
+a0_rel11,45f49ef (to 8_eco2) and b609f8f (final ECO),A0 from an empty folder to GDS (8 threads),0.175,0.000,0.091 (ff),,0,58691,754422,"8_eco3: 8 leaf delay buffers taken out, 2 branches moved, 1 spare moved; 8_eco3 and 8_eco4 ran again at 7fd7395 and 3fc0aa9 and wrote the same databases byte for byte"
+own_a0_rel11,b609f8f,make own-checks on a0_rel11,,,,,,,,"scan sim 8 chains, reset xsim 884 checks, floorplan (3.29% spares, 414 islands) pass; clock check passes at ss (farthest spare_x2_y17_dff +0.414 ns) and ff; macro room 0.217/0.274 ns at ss"
+signoff_a0_rel11,b609f8f,A0 sign-off with --record (-j 4),0.17488,,0.090549,,0,41488 synth / 58691 placed,754422,"SIGNOFF PASS: 29 passed, record not applicable; power 147.8 mW; IR 1.17%; core port skew 0.314 ns at ss; clock pins 118.66 ps at tt"
+records_a0_rel11,7fd7395 (clock-slew) and 3fc0aa9,make clock-slew shift-crossings macro-hold on signoff_a0_rel11,,,,,,,,"clock pins 118.66 ps at tt (u_ring.launch_pulse_reg); shift crossings worst +5.902 ns setup, +18.515 ns hold; macro hold at ff +0.410 ns"
+removal_rel11,3fc0aa9,ad hoc STA of u_ring.launch_pulse_reg/RESET_B on a0_rel11's final database and extraction (func.sdc),,,,,,,,"removal from u_ring.u_core_reset_ring.reset_stage2_reg +0.776 ns at ff and +5.084 ns at ss; worst removal into the pin +0.442 ns at ff (ring reset)"
+a1_rel11,b609f8f,A1 ECO on a0_rel11 (8 threads),0.176,0.000,0.094,,0,58691,754422,"change 1 uses 2 spares, change 2 uses 27; 80 nets touched; 0 antenna nets; 0 router violations; li1 unchanged"
+checks_a1_rel11,b609f8f,make spare-count layout-xor,,,,,,,,"spare count PASS (2 and 27 gates, limit 30); layout XOR PASS, 32 layers through li1"
+signoff_a1_rel11,b609f8f,A1 sign-off with --record (-j 4),0.17557,,0.093892,,0,41595 synth / 58691 placed,754422,"SIGNOFF PASS: 30 passed, record not applicable; power 148.0 mW"
+b0_rel11_first,45f49ef (to 8_eco2) and b609f8f,B0 from an empty folder to GDS (6 threads),0.106,,-0.027 (ff),,,,,"late-leaf step moved 7 gates onto delaynet_32_core_clk; scan paths into u_setup_a/edge_entry missed hold; own clock check +0.628 ns; stopped before sign-off"
+b0_rel11_second,7fd7395,B0 8_eco3 and 8_eco4 again (6 threads),0.100,,-0.013 (ff),,,,,"one move for each net; hold -0.013 ns after 8_eco3's routes (u_setup_a/clock_gate_9's scan paths); stopped in 8_eco4"
+b0_rel11,3fc0aa9,B0 8_eco3 to GDS (6 threads),0.100,0.000,0.040 (ff),,0,59430,691180,"8_eco3: 4 leaf delay buffers taken out, 4 branches moved, 19 hold buffers; 8_eco4: 2 hold buffers"
+signoff_b0_rel11,3fc0aa9,B0 sign-off with --record (-j 4),0.10002,,0.040472,,0,39657 synth / 59430 placed,691180,"SIGNOFF PASS: 29 passed, record not applicable; power 68.29 mW; IR 0.51%; core port skew 0.336 ns at ss; register clock pins 134.4 ps at tt; mutants control 18/20"
+own_b0_rel11,3fc0aa9,make own-checks with B0's variables,,,,,,,,"scan sim 8 chains, reset xsim 884 checks, floorplan (3.52% spares, 414 islands) pass; clock check fails at ss (14 registers over 0.5 ns, worst u_list_writer.sweep_tile[6]_reg +0.631 ns), passes at ff; macro room 0.300/0.318 ns at ss"
+clock_slew_b0_rel11,3fc0aa9,make clock-slew at tt on signoff_b0_rel11,,,,,,,,"worst 325.70 ps at u_sig_a1.u_wr_gate.u_icg/CLK (gate) on u_sig_a1_u_sram_clk0_clock_tap_net"
+ci_3fc0,3fc0aa9 (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; three sign-offs running beside it),,,,,,,,"passed in 1251 s"
+signoff_a0_rel11_final,3fc0aa9,A0 sign-off on the recorded figures (-j 4),0.17488,,0.090549,,0,41488 synth / 58691 placed,754422,"SIGNOFF PASS: 30 passed, record passes"
+signoff_a1_rel11_final,3fc0aa9,A1 sign-off on the recorded figures (-j 4),0.17557,,0.093892,,0,41595 synth / 58691 placed,754422,"SIGNOFF PASS: 31 passed, record passes"
+views_rel11,3fc0aa9,make views on rel11 (A0 and A1; 4 threads),,,,,,,,"GDS, LEF, netlists, SPEF and Liberty at ss/tt/ff, SDC of both modes; insertion clk 4.248/2.409/1.599 ns, ring_clk 4.391/2.390/1.564 ns at ss/tt/ff (A1 within 0.001 ns)"
+views_b0_rel11,3fc0aa9,make views-b0 on b0_rel11 (4 threads),,,,,,,,"insertion clk 5.574/3.116/2.072 ns, ring_clk 4.985/2.688/1.760 ns at ss/tt/ff"
+signoff_b0_rel11_final,3fc0aa9,B0 sign-off on the recorded figures (-j 4),0.10002,,0.040472,,0,39657 synth / 59430 placed,691180,"SIGNOFF PASS: 30 passed, record passes"
