@@ -31,6 +31,15 @@ cat $(2)/check.log; \
 if [ $$status -eq 0 ]; then echo "reset-crossings-selftest: the check passed on $(3)"; exit 1; fi
 endef
 
+# Copy the present ring node with its launch reset line replaced by $(2)
+# into $(1), and stop if the line is not found
+define rdc_launch_variant
+@mkdir -p $(dir $(1))
+@sed 's/^  wire launch_rst_n = ring_rst_n & core_rst_ring_n;$$/  wire launch_rst_n = $(2);/' rtl/tbin_ring.v > $(1)
+@grep -qF '  wire launch_rst_n = $(subst \&,&,$(2));' $(1) \
+    || { echo "reset-crossings-selftest: the launch reset line of rtl/tbin_ring.v was not found"; exit 1; }
+endef
+
 # Show the check failing on the ring node of 927be87, whose request toggle
 # reached registers of the ring reset domain with no synchroniser, and on
 # two copies of the present one that clear launch_pulse by the OR of the
@@ -43,9 +52,11 @@ reset-crossings-selftest:
 	grep -E '^ +u_ring\.req_toggle \(rst_n\) -> u_ring\.access_state \(ring_rst_n\) .*NOT ALLOWED$$' $(RDC_OLD)/check.log
 	grep -E '^ +u_ring\.req_toggle \(rst_n\) -> u_ring\.ack_expected \(ring_rst_n\) .*NOT ALLOWED$$' $(RDC_OLD)/check.log
 	@echo "reset-crossings-selftest: the check fails on the old ring node, naming req_toggle into access_state and ack_expected"
-	$(call rdc_must_fail,tests/cases/ring_node_launch_reset_or/tbin_ring.v,$(RDC_OR),the launch reset made an OR)
+	$(call rdc_launch_variant,$(RDC_OR)/rtl/tbin_ring.v,ring_rst_n | core_rst_ring_n)
+	$(call rdc_must_fail,$(RDC_OR)/rtl/tbin_ring.v,$(RDC_OR),the launch reset made an OR)
 	grep -E '^reset-crossings: FAIL reset net u_ring\.launch_rst_n through .* is asserted only while ring_rst_n and rst_n are asserted together$$' $(RDC_OR)/check.log
 	@echo "reset-crossings-selftest: the check fails on the launch reset made an OR of the two resets"
-	$(call rdc_must_fail,tests/cases/ring_node_launch_reset_core_down/tbin_ring.v,$(RDC_CORE_DOWN),the launch reset taken from core_down)
+	$(call rdc_launch_variant,$(RDC_CORE_DOWN)/rtl/tbin_ring.v,ring_rst_n \& !core_down)
+	$(call rdc_must_fail,$(RDC_CORE_DOWN)/rtl/tbin_ring.v,$(RDC_CORE_DOWN),the launch reset taken from core_down)
 	grep -E '^reset-crossings: FAIL reset comes from register u_ring\.u_core_down_sync\.sync_stage2(\[0\])?, which is not a reset synchroniser stage$$' $(RDC_CORE_DOWN)/check.log
 	@echo "reset-crossings-selftest: the check fails on the launch reset taken from core_down, a data synchroniser"
