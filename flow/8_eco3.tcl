@@ -91,9 +91,10 @@ proc clock_buffer_inst {inst} {
     regexp {__clkbuf_\d+$} [master_of $inst]
 }
 
-# Register clock pins below a cell of the tree
-proc sinks_below {inst} {
+# Register clock pins and the nets below a cell of the tree
+proc tree_below {inst} {
     set pins {}
+    set nets [dict create]
     set pending [list $inst]
     while {[llength $pending] > 0} {
         set cell [lindex $pending 0]
@@ -103,6 +104,7 @@ proc sinks_below {inst} {
             if {$output eq "NULL" || [$output getNet] eq "NULL"} {
                 continue
             }
+            dict set nets [[$output getNet] getName] 1
             foreach iterm [loads_of [$output getNet]] {
                 set load [$iterm getInst]
                 if {[clock_buffer_inst $load] || [clock_gate_inst $load]} {
@@ -113,9 +115,8 @@ proc sinks_below {inst} {
             }
         }
     }
-    return $pins
+    list $pins $nets
 }
-
 # Earliest and latest offset from the mean of a set of clock pins at ss
 proc pin_offsets {pins mean} {
     set early 1.0
@@ -205,27 +206,6 @@ proc branch_head {buffer} {
         set head [$driver getInst]
     }
     return $head
-}
-proc nets_below {inst} {
-    set nets [dict create]
-    set pending [list $inst]
-    while {[llength $pending] > 0} {
-        set cell [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach pin {X GCLK} {
-            set output [$cell findITerm $pin]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-                continue
-            }
-            dict set nets [[$output getNet] getName] 1
-            foreach iterm [loads_of [$output getNet]] {
-                if {[clock_buffer_inst [$iterm getInst]] || [clock_gate_inst [$iterm getInst]]} {
-                    lappend pending [$iterm getInst]
-                }
-            }
-        }
-    }
-    return $nets
 }
 proc leaf_delay_ahead {buffer} {
     set feed [[clock_input $buffer] getNet]
@@ -389,9 +369,8 @@ if {$first_round} {
         set input [clock_input $head]
         set home [$input getNet]
         lassign [arrival_pair [get_pins [iterm_name $input]]] slow_now fast_now
-        set shifted [sinks_below $head]
+        lassign [tree_below $head] shifted below
         set offsets [pin_offsets $shifted $mean]
-        set below [nets_below $head]
         set place [lrange [$input getAvgXY] 1 2]
         set options {}
         foreach tap $taps {
@@ -426,7 +405,7 @@ if {$first_round} {
             if {[$net getName] in $targets} {
                 continue
             }
-            lassign [register_slacks [sinks_below [[driver_of $net] getInst]]] setup hold hold_in
+            lassign [register_slacks [lindex [tree_below [[driver_of $net] getInst]] 0]] setup hold hold_in
             if {$hold_in >= min($hold_wns, 0.05) + 0.02} {
                 set best [list $net $after $slow_shift $fast_shift]
                 lappend targets [$net getName]
