@@ -6,9 +6,10 @@ Run ``rel11`` rebuilt A0 and B0 from an empty build folder after the ring node's
 was made to clear with the core reset (45f49ef), and A1's ECO was made again on the new A0. The final
 targeted ECO gained a step that brings late register leaves back towards the mean. The stages up to
 ``8_eco2`` ran at 45f49ef, and none of their inputs changed after it. The final ECO stages ran at
-b609f8f, 7fd7395 and last at 3fc0aa9 (see *B0's hold miss* below). A0's ``8_eco3`` and ``8_eco4``
-wrote the same databases byte for byte at all three, so its final DEF, A1's ECO and both sign-offs
-are those of the first pass. B0's ECO stages ran again at 3fc0aa9. A0 ran at 8 threads, B0 at 6.
+b609f8f, 7fd7395 and 3fc0aa9 (see *B0's hold miss* below), and all of them again at 946fb3b
+(``rel11_again``). A0's ``8_eco3`` and ``8_eco4`` wrote the same databases byte for byte at all four,
+so its final DEF, A1's ECO and both sign-offs are those of the first pass. B0's ECO stages ran at
+3fc0aa9 and again at 946fb3b with the same databases. A0 ran at 8 threads, B0 at 6.
 
 Ring node
 =========
@@ -160,7 +161,8 @@ Sign-off on the recorded figures
 After the three runs with ``--record`` wrote their figures to ``runs/signoff.csv``, sign-off ran again
 on each at 3fc0aa9: A0 **SIGNOFF PASS** with 30 checks (``signoff_a0_rel11_final``), A1 with 31
 (``signoff_a1_rel11_final``) and B0 with 30 (``signoff_b0_rel11_final``), the record check passing on
-each. CI (``.ci/run`` on a clean clone with an empty HOME) passed on 3fc0aa9 in 1251 s (``ci_3fc0``).
+each. CI (``.ci/run`` on a clean clone with an empty HOME) passed on 3fc0aa9 in 1251 s (``ci_3fc0``)
+and on 946fb3b in 1233 s (``ci_946f``).
 
 Weaknesses and what was not run
 ===============================

@@ -194,3 +194,5 @@ signoff_a1_rel11_final,3fc0aa9,A1 sign-off on the recorded figures (-j 4),0.1755
 views_rel11,3fc0aa9,make views on rel11 (A0 and A1; 4 threads),,,,,,,,"GDS, LEF, netlists, SPEF and Liberty at ss/tt/ff, SDC of both modes; insertion clk 4.248/2.409/1.599 ns, ring_clk 4.391/2.390/1.564 ns at ss/tt/ff (A1 within 0.001 ns)"
 views_b0_rel11,3fc0aa9,make views-b0 on b0_rel11 (4 threads),,,,,,,,"insertion clk 5.574/3.116/2.072 ns, ring_clk 4.985/2.688/1.760 ns at ss/tt/ff"
 signoff_b0_rel11_final,3fc0aa9,B0 sign-off on the recorded figures (-j 4),0.10002,,0.040472,,0,39657 synth / 59430 placed,691180,"SIGNOFF PASS: 30 passed, record passes"
+rel11_again,946fb3b,A0 and B0 8_eco3 and 8_eco4 again at head (8 and 6 threads),,,,,,,,"8_eco3.odb and 8_eco4.odb identical byte for byte to a0_rel11 and b0_rel11, so 9_finish did not run; final DEFs unchanged"
+ci_946f,946fb3b (clean clone),CI (.ci/run; empty HOME; A0 and B0 side by side; final ECO reruns of A0 and B0 beside it),,,,,,,,"passed in 1233 s"
