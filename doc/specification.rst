@@ -679,6 +679,35 @@ folds, ``check_tile``). The sweep selects were then 100 to 150 um away and the c
 away, and A1's gate outputs and tile-index nets broke the slew limit by up to 1.0 ns (``signoff_a1_rel5``).
 The spare count and area are given in the run record of the placement that inserts them.
 
+Antennas
+--------
+
+Each metal layer's side area (its perimeter times the technology LEF's thickness) over the gate area
+that it reaches must stay within the technology LEF's ratio for the diffusion joined to it. The
+ratio is taken layer by layer, on what joins the gate at that layer or below, so a driver or diode
+reached only through a higher layer does not count for the layers beneath. With no diffusion the
+limit is 400. With a driver's 0.43 um2 it is about 2,770, which a flop's data input (0.126 um2)
+reaches with about 220 um of met3 or met4 and 145 um of met5.
+
+Two of the kit's views misstate the check's inputs. The diode's LEF gives its pin a gate area of
+0.4347 um2 besides its diffusion, so ``check_antennas`` counts each diode as a gate and divides the
+ratio by it. The SRAM's LEF gives its inputs no gate area, so nets into the macros go unchecked.
+The antenna stage therefore takes the gate area off the diode's pin and gives each macro input
+0.06 um2, from a run-time copy of the macro's LEF, in the design database, where sign-off's antenna
+check reads both. The metal and gates inside the macros are not seen there.
+
+Global routing, detailed routing and the routed repair passes repair antennas with diodes, on the
+kit's diode model and the macro copy's gate areas. On the corrected diode model the global-route
+repair of B0 puts down 9,931 diodes, against 5,198, and leaves 17 nets over, and with jumpers allowed
+it overflows (trials ``b0_grt_diode`` and ``b0_grt_jumper``). The antenna stage
+``8_ant``, after the final targeted ECO, repairs on the corrected models. A signal input over the
+limit gets a buffer beside it whose input gate area is the pin's times its excess over 70% of the
+limit, so that the long run ends at the buffer and the stub to the pin is short. A macro input's
+buffer stands just outside the macro's keep-out. A clock buffer at the end of a long tree net takes
+a larger clock buffer of the same kind instead. An input within 0.4 ns of a setup miss at ss gets no
+buffer. What is still over then gets diodes, and a run on a layer that no diffusion joins yet moves
+two layers up.
+
 
 Clocking
 ========

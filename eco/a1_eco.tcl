@@ -734,8 +734,8 @@ proc route_eco {report} {
     exit 3
 }
 
-# A0's antenna nets, from the report of its last route
-set a0_antennas [antenna_list [file dirname $start_odb]/reports/8_eco4_antennas.rpt]
+# A0's antenna nets, from the report of its antenna repair
+set a0_antennas [antenna_list [file dirname $start_odb]/reports/8_ant2_antennas.rpt]
 set violation_report $reports/a1_drt_violations.rpt
 set antenna_rounds 3
 for {set round 1} {$round <= $antenna_rounds} {incr round} {

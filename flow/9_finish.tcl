@@ -1,7 +1,7 @@
 # Finish
 source [file join [file dirname [info script]] backend_common.tcl]
 source $flow_dir/routed_repair.tcl
-open_stage 8_eco4 1
+open_stage 8_ant2 1
 
 # Fill the rows
 set fill_cells {

@@ -21,7 +21,7 @@ scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 drt: $(BUILD)/8_drt.odb
-eco: $(BUILD)/8_eco4.odb
+eco: $(BUILD)/8_ant2.odb
 finish: $(FINAL).gds
 flow: finish
 
@@ -51,7 +51,11 @@ $(BUILD)/stamps/8_eco3_extract: flow/extract.tcl $(BACKEND_COMMON) flow/routed_r
 	$(call stamp)
 $(BUILD)/stamps/8_eco4: $(FINAL_ECO_SCRIPTS) $(BUILD)/8_eco3.odb $(BUILD)/8_eco3_slow.spef $(BUILD)/8_eco3_fast.spef FORCE
 	$(call stamp)
-$(BUILD)/stamps/9_finish: flow/9_finish.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/8_eco4.odb FORCE
+$(BUILD)/stamps/8_eco4_extract: flow/extract.tcl $(BACKEND_COMMON) flow/routed_repair.tcl $(BUILD)/8_eco4.odb FORCE
+	$(call stamp)
+$(BUILD)/stamps/8_ant_extract: flow/extract.tcl $(BACKEND_COMMON) flow/routed_repair.tcl $(BUILD)/8_ant.odb FORCE
+	$(call stamp)
+$(BUILD)/stamps/9_finish: flow/9_finish.tcl $(BACKEND_COMMON) flow/routed_repair.tcl flow/guides.tcl $(BUILD)/8_ant2.odb FORCE
 	$(call stamp)
 $(BUILD)/stamps/9_stream: flow/backend_stream.py $(FINAL).def $(STREAM_LEFS) $(STREAM_GDS) FORCE
 	$(call stamp)
@@ -94,6 +98,43 @@ $(BUILD)/8_eco3_slow.spef: $(BUILD)/stamps/8_eco3_extract
 	set -o pipefail; EXTRACT_STAGE=8_eco3 openroad -no_init -no_splash -exit flow/extract.tcl 2>&1 \
 	    | tee $(LOGS)/8_eco3_extract.log | grep '^extract:'
 $(BUILD)/8_eco3_fast.spef: $(BUILD)/8_eco3_slow.spef ;
+
+# Extraction of the second round's routes, for the antenna repair
+$(BUILD)/8_eco4_slow.spef: $(BUILD)/stamps/8_eco4_extract
+	@mkdir -p $(LOGS)
+	set -o pipefail; EXTRACT_STAGE=8_eco4 openroad -no_init -no_splash -exit flow/extract.tcl 2>&1 \
+	    | tee $(LOGS)/8_eco4_extract.log | grep '^extract:'
+$(BUILD)/8_eco4_fast.spef: $(BUILD)/8_eco4_slow.spef ;
+
+# Antenna repair on the final routes with the corrected models, in two
+# passes, since the routes of the first pass's changed nets can break the
+# rule on them again. Each pass edits in one session and routes in
+# sessions of flow/8_ant_route.tcl. $(1) is the pass's stage and $(2) the
+# stage it repairs.
+define antenna_pass
+$(BUILD)/stamps/$(1): flow/8_ant.tcl flow/8_ant_route.tcl flow/antenna_models.tcl $(FINAL_ECO_SCRIPTS) $(SRAM_ANTENNA_LEF) \
+    $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $(BUILD)/$(2)_fast.spef FORCE
+	$$(call stamp)
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
+	@mkdir -p $(LOGS)
+	set -o pipefail; ECO_FROM=$(2) ECO_STAGE=$(1) ECO_DIODE_PREFIX=$(3) \
+	    openroad -no_init -no_splash -exit flow/8_ant.tcl 2>&1 | tee $(LOGS)/$(1).log > /dev/null
+	@for session in 1 2 3 4; do \
+	    echo "$(1): route session $$$$session"; \
+	    ECO_STAGE=$(1) ECO_DIODE_PREFIX=$(3) ROUTE_SESSION=$$$$session \
+	        openroad -no_init -no_splash -exit flow/8_ant_route.tcl >> $(LOGS)/$(1).log 2>&1; status=$$$$?; \
+	    test $$$$status -eq 3 || exit $$$$status; \
+	done; echo "$(1): still stopped after 4 route sessions"; exit 1
+endef
+$(eval $(call antenna_pass,8_ant,8_eco4,ant_diode))
+$(eval $(call antenna_pass,8_ant2,8_ant,ant2_diode))
+
+# Extraction of the first antenna pass's routes, for the second
+$(BUILD)/8_ant_slow.spef: $(BUILD)/stamps/8_ant_extract
+	@mkdir -p $(LOGS)
+	set -o pipefail; EXTRACT_STAGE=8_ant openroad -no_init -no_splash -exit flow/extract.tcl 2>&1 \
+	    | tee $(LOGS)/8_ant_extract.log | grep '^extract:'
+$(BUILD)/8_ant_fast.spef: $(BUILD)/8_ant_slow.spef ;
 
 # Final database, DEF, netlist and parasitics
 $(FINAL).odb: $(BUILD)/stamps/9_finish
