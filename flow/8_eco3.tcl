@@ -855,6 +855,9 @@ foreach pin [hold_endpoints] {
         }
         lassign [lrange [$iterm getAvgXY] 1 2] x y
         set label [regsub -all {[^A-Za-z0-9_]+} $name _]_hold$count
+        if {[$block findInst $label] ne "NULL"} {
+            set label ${label}_$eco_stage
+        }
         set buffer [add_cell $label sky130_fd_sc_hd__buf_1 $x $y]
         set feed [odb::dbNet_create $block ${label}_net]
         [$buffer findITerm A] connect [$iterm getNet]
