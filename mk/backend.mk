@@ -222,12 +222,13 @@ clock-check-selftest: $(CHECK_INPUTS)
 	grep -E '^FAIL .*macro pin .* falling edge' $(LOGS)/clock_check_selftest_fall.log
 	! grep -E '^FAIL .*rising edge' $(LOGS)/clock_check_selftest_fall.log
 
-own-checks-selftest: scan-sim-selftest reset-xsim-selftest check-final-floorplan-selftest clock-check-selftest
+own-checks-selftest: scan-sim-selftest reset-xsim-selftest check-final-floorplan-selftest clock-check-selftest \
+    antenna-gds-selftest
 
 # Run every own check, going on past a failure so that every miss shows
 # in one run. The checks run in this make, not a recursive one, so that
 # options such as -o reach them.
-own-checks: $(CHECK_INPUTS)
+own-checks: $(CHECK_INPUTS) $(FINAL).gds $(FINAL).def
 	@mkdir -p $(LOGS) $(CHECKS)
 	@failed=""; \
 	echo "== scan-sim"; $(SCAN_SIM) $(CHECKS)/scan_sim || failed="$$failed scan-sim"; \
@@ -241,6 +242,11 @@ own-checks: $(CHECK_INPUTS)
 	        $(CHECK_CLOCKS) > $$log 2>&1 || failed="$$failed clock-check-$$corner"; \
 	    grep -E '^(pass|FAIL|figure|clock check)' $$log; \
 	done; \
+	echo "== antenna-gds"; mkdir -p $(CHECKS)/antenna_gds; \
+	$(ANTENNA_GDS) --gds $(FINAL).gds --def $(FINAL).def --report $(CHECKS)/antenna_gds/antenna_gds.txt \
+	    > $(CHECKS)/antenna_gds/antenna_gds.log 2>&1 || failed="$$failed antenna-gds"; \
+	grep -E '^antenna gds: (PASS|FAIL|ERROR|  )' $(CHECKS)/antenna_gds/antenna_gds.log \
+	    || tail -5 $(CHECKS)/antenna_gds/antenna_gds.log; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks: all passed"
 
 # Rebuild A0, A1 and B0 to GDS from a clean checkout, then run sign-off and
@@ -262,4 +268,6 @@ signoff-a0: $(FINAL).gds $(CHECK_INPUTS) a1-layout a1-synth a1-cases a1-design
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/tile_binner_a1.toml $(RECORD) --out build/signoff/tile_binner_a1 || status=1; \
 	$(MAKE) --no-print-directory spare-count layout-xor || status=1; \
+	$(MAKE) --no-print-directory antenna-gds ANTENNA_LAYOUT=$(A1_FINAL) ANTENNA_CHECKS=$(A1_BUILD)/checks/antenna_gds \
+	    || status=1; \
 	exit $$status

@@ -17,7 +17,8 @@ ci: a1-sources a1-cases
 	echo "ci: A0 exit $$a0_status, B0 exit $$b0_status"; \
 	test $$a0_status -eq 0 -a $$b0_status -eq 0
 
-ci-a0: ci-model ci-function ci-flow ci-early check-floorplan check-floorplan-selftest check-power-sources ci-a1 pin-table-selftest reset-crossings reset-crossings-selftest ring-timed ring-timed-selftest
+ci-a0: ci-model ci-function ci-flow ci-early check-floorplan check-floorplan-selftest check-power-sources ci-a1 pin-table-selftest reset-crossings reset-crossings-selftest ring-timed ring-timed-selftest \
+    antenna-gds-selftest
 
 # Check the reference model and that the committed cases are its output,
 # with no case file that the repository lacks
