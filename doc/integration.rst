@@ -111,18 +111,18 @@ clock pin.
      - at tt
      - at ff
    * - ``clk``
-     - 4.248 ns
-     - 2.409 ns
-     - 1.599 ns
+     - 4.298 ns
+     - 2.438 ns
+     - 1.616 ns
    * - ``ring_clk``
-     - 4.391 ns
+     - 4.392 ns
      - 2.390 ns
      - 1.564 ns
 
-The figures come from the views of A0 in run ``rel11`` (``views_rel11``). A1's views of the same
-run give the same figures within 0.001 ns (``clk`` 4.247, 2.408 and 1.598 ns; ``ring_clk`` 4.390,
-2.390 and 1.564 ns). B0's tree runs through its clock gates and is later: ``clk`` 5.574, 3.116 and
-2.072 ns, ``ring_clk`` 4.985, 2.688 and 1.760 ns at ss, tt and ff (``views_b0_rel11``), so a chip
+The figures come from the views of A0 in run ``rel12`` (``views_rel12``). A1's views of the same
+run give the same figures within 0.002 ns (``clk`` 4.300, 2.438 and 1.616 ns; ``ring_clk`` 4.391,
+2.390 and 1.564 ns). B0's tree runs through its clock gates and is later: ``clk`` 5.571, 3.114 and
+2.072 ns, ``ring_clk`` 4.909, 2.647 and 1.725 ns at ss, tt and ff (``views_b0_rel12``), so a chip
 that takes B0 in place of A1 must drive its clock ports about 1.3 ns earlier at ss. They are the
 mean arrival of
 each clock at its registers, from an ideal edge at the port with extracted parasitics, one corner a
@@ -330,8 +330,8 @@ Every clock gate passes the clock while ``scan_en`` is high, so scan shift clock
 macro as in A0. In the functional mode a gated register group or macro port gets no clock edge in
 the cycles when it neither loads nor is accessed, which is where B0's power goes down: 61.5 mW at
 its tree stage on the workload (estimate ``b0_cts``), against 139.0 mW for A0 at the same stage and
-147.8 mW at A0's sign-off (``signoff_a0_rel11``). B0's bound is 100 mW on the same workload, with the static drop limit and
+148.1 mW at A0's sign-off (``signoff_a0_rel12``). B0's bound is 100 mW on the same workload, with the static drop limit and
 the 5 mW estimate for each macro unchanged.
 
-B0's views come from its own signed-off layout (``views_b0_rel11``), and its insertion delays are
+B0's views come from its own layout of run ``rel12`` (``views_b0_rel12``), and its insertion delays are
 given under *Clocks* above.

@@ -706,7 +706,9 @@ limit, so that the long run ends at the buffer and the stub to the pin is short.
 buffer stands just outside the macro's keep-out. A clock buffer at the end of a long tree net takes
 a larger clock buffer of the same kind instead. An input within 0.4 ns of a setup miss at ss gets no
 buffer. What is still over then gets diodes, and a run on a layer that no diffusion joins yet moves
-two layers up.
+two layers up. The stage routes again every net of a cell that it changed, and those routes can
+break the rule on a few nets that were within it, so a second pass, ``8_ant2``, repairs the first
+pass's routes in the same way.
 
 
 Clocking
