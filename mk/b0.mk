@@ -11,7 +11,7 @@ B0_UNITS := $(wildcard b0/rtl/*.v)
 B0_FLOW_VARS := BUILD=$(B0_FLOW) RTL_LIST=$(B0_BUILD)/rtl.list STDCELL_AREA=$(B0_STDCELL_AREA) \
     CLOCK_GATES=1 XOR_ISLANDS=none
 
-.PHONY: b0 b0-design b0-synth b0-place b0-cts b0-finish b0-signoff b0-function b0-early ci-b0
+.PHONY: b0 b0-design b0-synth b0-place b0-cts b0-finish b0-build b0-signoff b0-function b0-early ci-b0
 
 b0: b0-place
 
@@ -35,8 +35,10 @@ b0-finish: b0-design
 
 # Sign off B0's final design and run the own checks on it
 B0_THREADS ?= $(THREADS)
-b0-signoff:
+b0-build:
 	$(MAKE) --no-print-directory b0-finish THREADS=$(B0_THREADS)
+
+b0-signoff: b0-build
 	@status=0; \
 	signoff run $(B0_CONFIG) $(RECORD) --out build/signoff/tile_binner_b0 || status=1; \
 	$(MAKE) --no-print-directory own-checks $(B0_FLOW_VARS) || status=1; \

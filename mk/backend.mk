@@ -13,7 +13,7 @@ FINAL := $(BUILD)/6_final
 CHECKS := $(BUILD)/checks
 OPENROAD_RUN := openroad -no_init -no_splash -exit
 
-.PHONY: scan cts grt drt eco finish flow signoff signoff-a0 own-checks own-checks-selftest \
+.PHONY: scan cts grt drt eco finish flow signoff signoff-builds signoff-a0-inputs signoff-a0 own-checks own-checks-selftest \
     scan-sim scan-sim-selftest reset-xsim reset-xsim-selftest \
     check-final-floorplan check-final-floorplan-selftest clock-check clock-check-selftest
 
@@ -259,10 +259,23 @@ $(error signoff/tile_binner.toml reads build/flow, so run make signoff without B
 endif
 endif
 RECORD ?=
-# B0 builds in its own folder, so make -j2 signoff runs it beside A0 and A1
-signoff: signoff-a0 b0-signoff
+# The builds come first: B0 builds in its own folder, so make -j2 signoff
+# builds it beside A0 and A1. Sign-off and the checks then run one
+# revision at a time, each with the machine to itself, since sign-off's
+# equivalence check has decided differently on the same inputs when it
+# shared the machine with other runs (run record rel12b).
+signoff:
+	$(MAKE) --no-print-directory signoff-builds
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 signoff-a0 || status=1; \
+	$(MAKE) --no-print-directory -j1 b0-signoff || status=1; \
+	exit $$status
 
-signoff-a0: $(FINAL).gds $(CHECK_INPUTS) a1-layout a1-synth a1-cases a1-design
+signoff-builds: signoff-a0-inputs b0-build
+
+signoff-a0-inputs: $(FINAL).gds $(CHECK_INPUTS) a1-layout a1-synth a1-cases a1-design
+
+signoff-a0: signoff-a0-inputs
 	@status=0; \
 	signoff run signoff/tile_binner.toml $(RECORD) --out build/signoff/tile_binner || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
