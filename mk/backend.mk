@@ -263,7 +263,8 @@ RECORD ?=
 # builds it beside A0 and A1. Sign-off and the checks then run one
 # revision at a time, each with the machine to itself, since sign-off's
 # equivalence check has decided differently on the same inputs when it
-# shared the machine with other runs (run record rel12b).
+# shared the machine with other runs (run record *A1's equivalence on
+# rel12's databases*).
 signoff:
 	$(MAKE) --no-print-directory signoff-builds
 	@status=0; \

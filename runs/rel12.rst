@@ -169,7 +169,8 @@ connections and passes equiv (ad hoc run ``a1_equiv_base``, ``--only equiv``). O
 next-state cones of the two counters hold the same registers and inputs (ad hoc trace of the final
 netlist), and every register's next state, clock and reset is proved. The antenna stage's buffers
 and resized clock buffers change no logic on these paths, and the cause is not found. The item is
-listed in ``signoff/pending``.
+listed in ``signoff/pending``. Run ``rel12b`` (*A1's equivalence on rel12's databases*) later
+found that sign-off proves these inputs on this same database when it has the machine to itself.
 Setup +0.244 ns, hold +0.095 ns, 148.3 mW.
 
 B0
@@ -198,5 +199,5 @@ Not run
 =======
 
 Sign-off on the recorded figures (a second run without ``--record``) was not made for any of the
-three. A0's own checks ran before the antenna check on the GDS joined them, which ran alone through
-``make antenna-gds``. The A1 miss has no fix yet.
+three in this run; ``rel12b`` made it. A0's own checks ran before the antenna check on the GDS
+joined them, which ran alone through ``make antenna-gds``. The A1 miss had no fix in this run.
